@@ -1,0 +1,113 @@
+{
+  "top": "groyne_cdr",
+  "files": [
+    "rtl/cdr_pkg.sv",
+    "rtl/cdc_sync.sv",
+    "rtl/reset_sync.sv",
+    "rtl/ring_node.sv",
+    "rtl/cfg_xfer.sv",
+    "rtl/fetch_xfer.sv",
+    "rtl/chan_regs.sv",
+    "rtl/top_regs.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/regfile_128x64.sv",
+    "rtl/regfile_64x64.sv",
+    "rtl/mem_collar.sv",
+    "rtl/chan_bist.sv",
+    "rtl/chan_input.sv",
+    "rtl/edge_select.sv",
+    "rtl/edge_interp.sv",
+    "rtl/edge_store.sv",
+    "rtl/capture_ctrl.sv",
+    "rtl/delay_match.sv",
+    "rtl/jtf_fir.sv",
+    "rtl/chan_phase.sv",
+    "rtl/tie_calc.sv",
+    "rtl/hist_update.sv",
+    "rtl/cdr_channel.sv",
+    "rtl/lane_select.sv",
+    "rtl/phase_detect.sv",
+    "rtl/loop_filter.sv",
+    "rtl/nco.sv",
+    "rtl/phase_bcast.sv",
+    "rtl/tie_merge.sv",
+    "rtl/bist_ctrl.sv",
+    "rtl/groyne_cdr.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.88889,
+      "target_ns": 0.88889
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "groyne_cdr_tb",
+    "files": [
+      "tb/groyne_cdr_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=ring",
+      "+test=loop",
+      "+test=lanes",
+      "+test=edges",
+      "+test=bist",
+      "+test=bist_stuck +bist_fault=stuck:u_chan3.u_hist1",
+      "+test=bist_addr +bist_fault=addr:u_chan5.u_cap0",
+      "+test=buffers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cdr_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/groyne_cdr.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
