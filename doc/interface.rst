@@ -276,7 +276,7 @@ Top registers
    * - 0x011
      - ``LOOP_GAIN``
      - RW
-     - 3:0 kp (3), 11:8 ki (9)
+     - 3:0 kp (3), 11:8 ki (11)
    * - 0x012
      - ``LOAD_PHASE``
      - RW
@@ -284,7 +284,7 @@ Top registers
    * - 0x013
      - ``LOAD_FREQ``
      - RW
-     - 23:0 (0x400000, four samples a UI)
+     - 22:0 (0x400000, four samples a UI)
    * - 0x014
      - ``DELAY``
      - RW

@@ -181,8 +181,9 @@ Each block gives one 64-bit edge word, slot k in bits [16k + 15 : 16k]:
    * - 1:0
      - zero
 
-``edge_out`` carries the edge word in bits 63:0 and the block's ``smp_valid``
-in bit 64. An invalid block has an all-zero edge word.
+A slot without a crossing is all zero, and so is every slot of an invalid
+block. ``edge_out`` carries the edge word in bits 63:0 and the block's
+``smp_valid`` in bit 64.
 
 Channel phase and FIR correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -225,7 +226,8 @@ TIE record
 
 Each partition gives one 64-bit record a cycle, slot k in bits [16k + 15 : 16k]:
 valid in bit 15, rising in bit 14, and TIE in bits 13:0. A slot is valid when
-its edge is valid and the record is valid. ``tie_rec_valid`` is high when the
+its edge is valid and the record is valid, and a slot that is not valid is all
+zero. ``tie_rec_valid`` is high when the
 partition is configured since its last core reset, no BIST run is active, and
 the record's edge word was written to the delay-match line at or after the last
 restart of the line (see below). The top drives channel c's record on
@@ -318,11 +320,15 @@ At each edge, with ``LOOP_GAIN.kp`` and ``LOOP_GAIN.ki`` as right shifts:
 * and the NCO: P <= P + 16 * F + prop (modulo 2^24), d <= sat(16 * (F - fref) + prop),
   with F and prop as loaded at the previous edge.
 
-The shifts are arithmetic. A load happens on the ``NCO_LOAD`` command and on the
-first configuration transfer after a core reset. The loop has four cycles of
-delay beyond the NCO's own, so a pure proportional loop is
-x(t+1) = x(t) - g x(t-4), which is stable for g below 0.347. kp must therefore
-be at least 2. The reference model's tests give the largest stable pair.
+The shifts are arithmetic, and kp values below 2 act as 2. A load happens on the ``NCO_LOAD`` command and on the
+first configuration transfer after a core reset. The loop has four cycles of delay
+beyond the NCO's own. A pure proportional loop is then
+x(t+1) = x(t) - g x(t-4), stable for g below 0.347, so kp must be at least 2.
+The integral path adds 16 x 2^-ki of phase a cycle for each unit of mean
+error, because F is counted per sample, so ki must be large as well. The
+reference model finds kp = 2 the largest stable proportional gain, with ki from
+10 to 15; kp = 3 needs ki of at least 10 and kp = 4 at least 11. The reset
+values, kp = 3 and ki = 11, lock with margin.
 
 Phase broadcast
 ~~~~~~~~~~~~~~~
