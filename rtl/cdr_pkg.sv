@@ -1,6 +1,9 @@
 // Shared widths and latencies
 package cdr_pkg;
 
+  // each unit uses only some of these
+  /* verilator lint_off UNUSEDPARAM */
+
   localparam int SAMPLES = 16;
   localparam int SLOTS = 4;
   localparam int PHASE_W = 24;
@@ -16,5 +19,7 @@ package cdr_pkg;
   localparam int TAPS = 8;
 
   localparam logic [6:0] DELAY_RESET = 7'd11;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -1,0 +1,57 @@
+// Simulation model of the fakeram_256x128 macro, with optional BIST fault injection
+module fakeram_256x128 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]   addr_in,
+  input      [127:0] wd_in,
+  output reg [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+  reg         stuck_fault;
+  reg         address_fault;
+
+  function automatic bit contains(input string text, input string pattern);
+    for (int start = 0; start + pattern.len() <= text.len(); start++) begin
+      if (text.substr(start, start + pattern.len() - 1) == pattern) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Fault selection
+  // +bist_fault=stuck:<name> holds bit 0 of every read word at 1, and
+  // +bist_fault=addr:<name> copies every write to address 1 into address 0, in
+  // each instance whose path contains <name>.
+  initial begin
+    string fault;
+    string path;
+    stuck_fault = 1'b0;
+    address_fault = 1'b0;
+    path = $sformatf("%m");
+    if ($value$plusargs("bist_fault=%s", fault)) begin
+      if (fault.len() > 6 && fault.substr(0, 5) == "stuck:") begin
+        stuck_fault = contains(path, fault.substr(6, fault.len() - 1));
+      end
+      if (fault.len() > 5 && fault.substr(0, 4) == "addr:") begin
+        address_fault = contains(path, fault.substr(5, fault.len() - 1));
+      end
+    end
+  end
+
+  // Read of the old word, then write
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in] | {{127{1'b0}}, stuck_fault};
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      if (we_in && address_fault && addr_in == 8'd1) begin
+        mem[0] <= wd_in;
+      end
+    end
+  end
+
+endmodule

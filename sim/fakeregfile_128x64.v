@@ -1,0 +1,64 @@
+// Simulation model of the fakeregfile_128x64 macro, with optional BIST fault injection
+module fakeregfile_128x64 (
+  input             wclk,
+  input             wen_in,
+  input      [6:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in,
+  input             rclk,
+  input             ren_in,
+  input      [6:0]  raddr_in,
+  output reg [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:127];
+  reg        stuck_fault;
+  reg        address_fault;
+
+  function automatic bit contains(input string text, input string pattern);
+    for (int start = 0; start + pattern.len() <= text.len(); start++) begin
+      if (text.substr(start, start + pattern.len() - 1) == pattern) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Fault selection
+  // +bist_fault=stuck:<name> holds bit 0 of every read word at 1, and
+  // +bist_fault=addr:<name> copies every write to address 1 into address 0, in
+  // each instance whose path contains <name>.
+  initial begin
+    string fault;
+    string path;
+    stuck_fault = 1'b0;
+    address_fault = 1'b0;
+    path = $sformatf("%m");
+    if ($value$plusargs("bist_fault=%s", fault)) begin
+      if (fault.len() > 6 && fault.substr(0, 5) == "stuck:") begin
+        stuck_fault = contains(path, fault.substr(6, fault.len() - 1));
+      end
+      if (fault.len() > 5 && fault.substr(0, 4) == "addr:") begin
+        address_fault = contains(path, fault.substr(5, fault.len() - 1));
+      end
+    end
+  end
+
+  // Masked write
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+    if (wen_in && address_fault && waddr_in == 7'd1) begin
+      mem[0] <= (mem[0] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read; a write at the same edge is not yet visible
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in] | {{63{1'b0}}, stuck_fault};
+    end
+  end
+
+endmodule
