@@ -13,7 +13,8 @@
     "rtl/sram_256x64.sv",
     "rtl/regfile_128x64.sv",
     "rtl/regfile_64x64.sv",
-    "rtl/mem_collar.sv",
+    "rtl/mem_collar_1rw.sv",
+    "rtl/mem_collar_1r1w.sv",
     "rtl/chan_bist.sv",
     "rtl/chan_input.sv",
     "rtl/edge_select.sv",
