@@ -143,7 +143,9 @@ Macro order in ``bist_err``: 0 ``u_cap0``, 1 ``u_cap1``, 2 ``u_edgebuf``,
 Registers common to every node
 ------------------------------
 
-Every register is 32 bits. Unlisted bits read 0 and ignore writes.
+Every register is 32 bits. Unlisted bits read 0 and ignore writes. A command
+acts only when its bit is written as 1; a write with the bit at 0 is
+acknowledged and does nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +162,8 @@ Every register is 32 bits. Unlisted bits read 0 and ignore writes.
    * - 0x001
      - ``STATUS``
      - RO
-     - 0 core in reset, 1 configured (the core holds the latest bundle),
-       2 fetch busy, 3 fetch done, 4 fetch refused
+     - 0 core in reset, 1 configured (the core is out of reset and holds the
+       latest bundle), 2 fetch busy, 3 fetch done, 4 fetch refused by the core
    * - 0x002
      - ``FETCH_ADDR``
      - RW
@@ -348,8 +350,10 @@ Requests that meet
        writes alone change nothing in the core.
    * - Fetch while another fetch is busy
      - Refused.
-   * - Command or fetch while the core is in reset
-     - Refused, with the header's refused bit; the write has no effect.
+   * - Command or fetch while the core is in reset, or before the node's first
+       configuration transfer after a core reset has landed
+     - Refused, with the header's refused bit; the whole write has no effect,
+       so a freeze or arm bit written with a refused command keeps its value.
    * - Command accepted just before a core reset
      - Lost: the first transfer after a core reset carries no commands.
    * - Histogram hits on one bin in consecutive cycles, or in the same cycle

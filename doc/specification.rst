@@ -124,7 +124,9 @@ Channel datapath
 Input and threshold events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition registers the 128 sample bits and ``smp_valid`` at its pins. Each
+The partition registers the 128 sample bits and ``smp_valid`` at its pins,
+together with the thresholds in force, so a threshold change applies from one
+block to the next. Each
 sample s gives one event: *high* if s >= T_hi, else *low* if s <= T_lo, else
 none. T_hi and T_lo are the effective thresholds, formed from the registers
 ``THRESH.rise`` (R) and ``THRESH.fall`` (F) as T_hi = max(R, 1) and
@@ -274,9 +276,10 @@ While ``CAPTURE_CTRL.arm`` is set, every valid block is written, one 128-bit
 word, into the capture buffer being filled, from address 0 up. A buffer that
 reaches 256 words is full and belongs to the reader until it is released by
 ``CAPTURE_CTRL.release0`` or ``release1``. Capture then continues in the other
-buffer if it is free, and stops while both are full. Blocks that arrive while
-both are full are counted in the capture status word (missed blocks, 16 bits,
-saturating). Clearing ``arm`` stops capture; a partly filled buffer keeps its
+buffer if it is free, and stops while both are full; the first release then
+restarts it in the released buffer. Valid blocks that arrive while armed and
+both buffers are full are counted in the capture status word (missed blocks,
+16 bits, saturating). Clearing ``arm`` stops capture; a partly filled buffer keeps its
 words and its fill level and restarts from address 0 at the next arm. A read of
 a buffer that is not full is refused. Capture always starts in buffer 0 after a
 core reset.
@@ -382,7 +385,10 @@ the core as one bundle with a four-phase request and acknowledge handshake over
 two-flop synchronizers, so the core sees every update whole. A write to any
 configuration register, an accepted command, a core reset's end and a ring
 reset's end each start a transfer; writes during a transfer start one more when
-it completes. A transfer takes at most 12 ``clk_ring`` cycles.
+it completes. A transfer lands in the core within two ``clk_ring`` cycles of
+the write that starts it and completes within nine, and a write made during a
+transfer completes within nine cycles after the one in progress. Shadow
+coefficient and fetch register writes start no transfer.
 
 A ring read of core state is posted. A write to ``FETCH_ADDR`` starts a fetch
 (a read, or a write with the data in ``FETCH_WDATA``), and ``STATUS`` then
@@ -428,7 +434,8 @@ up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), over 256
 addresses, once for each of the four data backgrounds 0x0000..., 0x5555...,
 0x3333... and 0x0F0F... (each repeated to the word width; "1" is the
 complement). Every operation takes one cycle, so a run takes 4 x 10 x 256 =
-10,240 cycles plus the pipeline fill. A macro with fewer words skips the
+10,240 cycles, and with a drain of 32 cycles it ends 10,273 cycles after the
+start command. A macro with fewer words skips the
 addresses it lacks. Two-port macros write through the write port and read
 through the read port.
 
