@@ -65,7 +65,6 @@ module chan_bist
 );
 
   localparam int MACROS = 8;
-  localparam int WIDTH [MACROS] = '{128, 128, 64, 64, 64, 64, 64, 64};
 
   logic [BIST_CMD_W-1:0] cmd_q;
   logic                  cmd_active;
@@ -221,22 +220,25 @@ module chan_bist
   assign read_data[7] = {64'd0, h3_rdata};
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : compare
-    logic [WIDTH[macro]-1:0] data_q;
-    logic [WIDTH[macro]-1:0] mismatch;
+    // the two capture buffers are 128 bits wide, the rest 64
+    localparam int WIDTH = (macro < 2) ? 128 : 64;
+
+    logic [WIDTH-1:0] data_q;
+    logic [WIDTH-1:0] mismatch;
 
     always_ff @(posedge clk) begin
       if (check_mem[macro]) begin
-        data_q <= read_data[macro][WIDTH[macro]-1:0];
+        data_q <= read_data[macro][WIDTH-1:0];
       end
     end
 
-    assign mismatch = data_q ^ {(WIDTH[macro] / 8){expect_q}};
+    assign mismatch = data_q ^ {(WIDTH / 8){expect_q}};
 
     // Even and odd bit positions
     always_comb begin
       err_next[2 * macro] = 1'b0;
       err_next[2 * macro + 1] = 1'b0;
-      for (int index = 0; index < WIDTH[macro]; index += 2) begin
+      for (int index = 0; index < WIDTH; index += 2) begin
         err_next[2 * macro] = err_next[2 * macro] | mismatch[index];
         err_next[2 * macro + 1] = err_next[2 * macro + 1] | mismatch[index + 1];
       end
