@@ -50,7 +50,7 @@ module xcheck_tb;
     .scan_out(scan_out)
   );
 
-  // every control output, once per ring cycle
+  // every control output, once per core cycle
   task automatic check_outputs(input string phase);
     checks = checks + 1;
     if ($isunknown({tie_valid, ring_out_frame, ring_out, bist_done, bist_fail, scan_out})) begin
@@ -68,10 +68,9 @@ module xcheck_tb;
     rst_core_n = 1'b1;
     rst_ring_n = 1'b1;
 
-    // settle, then watch for a while with idle inputs
-    repeat (8) @(posedge clk_ring);
-    repeat (200) begin
-      @(negedge clk_ring);
+    // watch from the first cycle after release, with idle inputs
+    repeat (1000) begin
+      @(negedge clk_core);
       check_outputs("idle");
     end
 
@@ -79,22 +78,20 @@ module xcheck_tb;
     rst_core_n = 1'b0;
     repeat (10) @(posedge clk_ring);
     rst_core_n = 1'b1;
-    repeat (8) @(posedge clk_ring);
-    repeat (100) begin
-      @(negedge clk_ring);
+    repeat (500) begin
+      @(negedge clk_core);
       check_outputs("after core reset");
     end
     rst_ring_n = 1'b0;
     repeat (10) @(posedge clk_ring);
     rst_ring_n = 1'b1;
-    repeat (8) @(posedge clk_ring);
-    repeat (100) begin
-      @(negedge clk_ring);
+    repeat (500) begin
+      @(negedge clk_core);
       check_outputs("after ring reset");
     end
 
     $display("XCHECK %0d checks, %0d with an unknown control output", checks, failures);
-    if (failures == 0 && checks == 400) begin
+    if (failures == 0 && checks == 2000) begin
       $display("XCHECK PASS");
     end else begin
       $display("XCHECK FAIL");
