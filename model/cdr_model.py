@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 LANES = 8
 SAMPLES = 16
 SLOTS = 4
-TAPS = 8
+TAPS = 4
 
 PHASE_MOD = 1 << 24
 PHASE_MASK = PHASE_MOD - 1
