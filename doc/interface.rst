@@ -211,7 +211,9 @@ Partition registers
    * - 0x015
      - ``COEF_COMMIT``
      - WO
-     - any write copies every shadow coefficient to the active set
+     - any write copies every shadow coefficient to the active set; this
+       happens in the ring domain, so it is accepted during a core reset and
+       the new set reaches the core with the resend
    * - 0x020 + m
      - ``COEF_SHADOW[m]``
      - RW
