@@ -94,7 +94,8 @@
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "cdr_channel"
   ],
   "platform": "asap7",
   "flow": {

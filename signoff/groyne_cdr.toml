@@ -40,3 +40,20 @@ name = "cdr_channel"
 lef = "build/cdr_channel/views/cdr_channel.lef"
 gds = "build/cdr_channel/final/final.gds"
 lib = { slow = "build/cdr_channel/views/cdr_channel_slow.lib", fast = "build/cdr_channel/views/cdr_channel_fast.lib", typical = "build/cdr_channel/views/cdr_channel_typical.lib" }
+
+# clocks and resets: drivers of the neighbouring blocks
+[[timing.port]]
+name = "clk_*"
+modes = ["func", "bist"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func", "bist"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# scan outputs outside shift: the tester's load
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+load_ff = 5

@@ -1,0 +1,52 @@
+# groyne_cdr, scan shift (ps, fF)
+
+# clocks
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# clock crossings
+# The synchronizers' crossings keep their functional bound; chains stay within one clock.
+set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+
+# test controls
+# The tester holds scan_en and test_mode high for the whole shift.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# asynchronous resets
+# Each reset enters a two-flop synchronizer: bound it to a core period, with no hold check.
+set_max_delay 888.89 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+# port budgets
+# Every port has 4 ns of the 10 ns shift period outside the chip.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set ring [at_mean_arrival clk_ring]
+
+set core_inputs [get_ports {smp_data[*] smp_valid[*] scan_in[*]}]
+set core_outputs [get_ports {tie_data[*] tie_valid scan_out[*]}]
+set ring_inputs [get_ports {ring_in[*] ring_in_frame}]
+set ring_outputs [get_ports {ring_out[*] ring_out_frame bist_done bist_fail}]
+
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$ring -max 4000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 4000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
