@@ -11,3 +11,7 @@ run,design,taps,stage,cells,wns_ps,tns_ps,hold_ps,overflow_pct,drc,core_um2,cell
 08,cdr_channel,8,global placement,42386,,,,0.81,,19596,
 top-synth,groyne_cdr,8,synth,22036,,,,,,,2852
 top-place,groyne_cdr,8,detailed placement,28107,-770.5,-94332.9,25.2,,,228267,3401
+top-loop,groyne_cdr,8,synth,19226,,,,,,,2591
+top-loop,groyne_cdr,8,detailed placement,23451,-95.2,-5723.1,25.2,,,228267,2980
+top-loop,groyne_cdr,8,detailed placement,23528,1.5,0,25.2,,,228267,2990
+top-loop,groyne_cdr,8,detailed placement,23682,-0.3,-0.3,25.2,,,228267,3035
