@@ -99,7 +99,8 @@ and is the same in all eight partitions.
      - E(n) + 17
    * - NCO: P(n + 18) is the first phase corrected by block n
      - E(n) + 18
-   * - broadcast tree of P(t), F(t), d(t), two stages
+   * - broadcast of P(t), F(t), d(t): the top's register, then the
+       partition's pin register
      - E(t) + 1, E(t) + 2
    * - partition phase input register of P(t)
      - E(t) + 3
@@ -336,8 +337,11 @@ values, kp = 3 and ki = 11, lock with margin.
 Phase broadcast
 ~~~~~~~~~~~~~~~
 
-P(t), F(t), d(t) and D (79 bits) reach every partition through a balanced
-tree of two register stages, and each partition registers them at its pins.
+P(t), F(t), d(t) and D (79 bits) reach every partition through two register
+stages. The top registers them once at the middle of its strip and drives a
+balanced buffer tree to the eight partitions, whose pin registers are the
+second stage. The second stage sits in the partitions rather than at the top
+to balance the scan chains of the two levels (about 1,300 flip-flops a chain).
 
 TIE merge
 ~~~~~~~~~
@@ -439,8 +443,8 @@ start command. A macro with fewer words skips the
 addresses it lacks. Two-port macros write through the write port and read
 through the read port.
 
-The command is broadcast through a balanced tree of two register stages like
-the phase. Each partition compares read data with the expected background and
+The command is broadcast through two register stages like the phase, the
+second one at each partition's pins. Each partition compares read data with the expected background and
 OR-reduces each macro's error vector to two bits (even and odd bit positions),
 16 bits for its eight macros, returned registered. The controller compacts each
 partition's stream in its own 32-bit MISR (x^32 + x^22 + x^2 + x + 1, seed

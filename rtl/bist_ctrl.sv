@@ -140,15 +140,9 @@ module bist_ctrl
     command_shared_q[10:0] <= command_q[10:0];
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (!rst_n) begin
-        bist_cmd[BIST_CMD_W*c + 11 +: 3] <= '0;
-      end else begin
-        bist_cmd[BIST_CMD_W*c + 11 +: 3] <= command_shared_q[13:11];
-      end
-      bist_cmd[BIST_CMD_W*c +: 11] <= command_shared_q[10:0];
-    end
+  // the partitions' pin registers are the command's second stage
+  for (genvar c = 0; c < CHANNELS; c++) begin : feed
+    assign bist_cmd[BIST_CMD_W*c +: BIST_CMD_W] = command_shared_q;
   end
 
   // Error capture and signatures

@@ -46,7 +46,30 @@ module cdr_channel
   assign clk = clk_core;
   assign rst_n = rst_core_sync_n;
 
-  // Broadcast pin registers
+  // Broadcast, second stage at the pins
+  // This stage belongs to the top's broadcast tree; it sits here to keep the
+  // top's scan chains as long as the partition's.
+  logic [PHASE_W-1:0]    phase_pin_q;
+  logic [PHASE_W-1:0]    freq_pin_q;
+  logic [PHASE_W-1:0]    dev_pin_q;
+  logic [DELAY_W-1:0]    delay_pin_q;
+  logic [BIST_CMD_W-1:0] bist_cmd_pin_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_pin_q <= DELAY_RESET;
+      bist_cmd_pin_q[13:11] <= '0;
+    end else begin
+      delay_pin_q <= bc_delay;
+      bist_cmd_pin_q[13:11] <= bist_cmd[13:11];
+    end
+    phase_pin_q <= bc_phase;
+    freq_pin_q <= bc_freq;
+    dev_pin_q <= bc_dev;
+    bist_cmd_pin_q[10:0] <= bist_cmd[10:0];
+  end
+
+  // Broadcast, phase input register
   logic [PHASE_W-1:0] ph_q;
   logic [PHASE_W-1:0] fr_q;
   logic [PHASE_W-1:0] dev_q;
@@ -59,10 +82,10 @@ module cdr_channel
       dev_q <= '0;
       dly_q <= DELAY_RESET;
     end else begin
-      ph_q <= bc_phase;
-      fr_q <= bc_freq;
-      dev_q <= bc_dev;
-      dly_q <= bc_delay;
+      ph_q <= phase_pin_q;
+      fr_q <= freq_pin_q;
+      dev_q <= dev_pin_q;
+      dly_q <= delay_pin_q;
     end
   end
 
@@ -256,7 +279,7 @@ module cdr_channel
   chan_bist u_bist (
     .clk         (clk),
     .rst_n       (rst_n),
-    .bist_cmd    (bist_cmd),
+    .bist_cmd    (bist_cmd_pin_q),
     .bist_active (bist_active),
     .bist_select (bist_select),
     .bist_end    (bist_end),

@@ -1,6 +1,6 @@
 // Broadcast of P, F, d and D to the partitions.
-// The first register stage is shared and the second has one copy per partition, so that each copy
-// can sit beside its partition's pins and every partition sees P(t) after E(t) + 2.
+// The top holds the first register stage, shared by all eight partitions; the second stage is each
+// partition's pin register, so that every partition sees P(t) at its pins after E(t) + 2.
 module phase_bcast
   import cdr_pkg::*;
 (
@@ -37,23 +37,12 @@ module phase_bcast
     end
   end
 
-  // Partition copies
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      bc_phase[PHASE_W*c +: PHASE_W] <= phase_q;
-      bc_freq[PHASE_W*c +: PHASE_W] <= freq_q;
-      bc_dev[PHASE_W*c +: PHASE_W] <= dev_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (!rst_n) begin
-        bc_delay[DELAY_W*c +: DELAY_W] <= DELAY_RESET;
-      end else begin
-        bc_delay[DELAY_W*c +: DELAY_W] <= delay_q;
-      end
-    end
+  // Partition feeds
+  for (genvar c = 0; c < CHANNELS; c++) begin : feed
+    assign bc_phase[PHASE_W*c +: PHASE_W] = phase_q;
+    assign bc_freq[PHASE_W*c +: PHASE_W] = freq_q;
+    assign bc_dev[PHASE_W*c +: PHASE_W] = dev_q;
+    assign bc_delay[DELAY_W*c +: DELAY_W] = delay_q;
   end
 
 endmodule
