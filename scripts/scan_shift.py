@@ -1,0 +1,234 @@
+#!/usr/bin/env python3
+"""Scan shift simulation through every chain of both levels on their scan netlists, in Icarus."""
+
+import argparse
+import os
+import pathlib
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+LEVELS = {"cdr_channel": 4, "groyne_cdr": 2}
+PARTITION_CHAINS = 4
+PARTITIONS = 8
+# newest first: the chains must stand in the database that is read
+STAGES = ["final/final.odb", "route/route.odb", "cts/cts.odb", "place/place.odb", "scan/scan.odb"]
+PHYSICAL_CELLS = "TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L"
+MARKER = "1111000011001010"
+MARGIN = 200
+TIMEOUT = 1800
+
+
+def read_lengths(path):
+    lengths = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 4 or not words[0].isdigit() or not words[1].isdigit():
+            raise RuntimeError(f"{path}:{number}: unparsed line: {line!r}")
+        chain, position = int(words[0]), int(words[1])
+        if position != lengths.get(chain, 0):
+            raise RuntimeError(f"{path}:{number}: position {position} out of order")
+        lengths[chain] = position + 1
+    if not lengths:
+        raise RuntimeError(f"{path}: no chains")
+    return lengths
+
+
+def netlist_for(build, design, chains_file, out):
+    """The level's final netlist if it is as new as the chains, else one written from its newest database."""
+    final = build / design / "final" / "final.v"
+    if final.is_file() and final.stat().st_mtime >= chains_file.stat().st_mtime:
+        return final
+    for stage in STAGES:
+        database = build / design / stage
+        if database.is_file() and database.stat().st_mtime >= chains_file.stat().st_mtime:
+            netlist = out / f"{design}.v"
+            netlist.unlink(missing_ok=True)
+            log = out / f"{design}.netlist.log"
+            with open(log, "w") as handle:
+                result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit",
+                                         str(ROOT / "flow" / "signoff" / "netlist.tcl")], cwd=ROOT, stdout=handle,
+                                        stderr=subprocess.STDOUT, timeout=TIMEOUT,
+                                        env={**os.environ, "INPUT_DB": str(database), "NETLIST": str(netlist),
+                                             "PHYSICAL_CELLS": PHYSICAL_CELLS})
+            if result.returncode or not netlist.is_file():
+                raise RuntimeError(f"{design}: no netlist from {database}, see {log}")
+            print(f"read {design}: {database.resolve()}")
+            return netlist
+    raise RuntimeError(f"{design}: no netlist or database as new as {chains_file}")
+
+
+def cell_ports(model_files):
+    """Port directions of every module in the cell models."""
+    ports = {}
+    for path in model_files:
+        text = path.read_text(errors="replace")
+        for match in re.finditer(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*?)\bendmodule\b", text, re.DOTALL):
+            directions = {}
+            for kind, names in re.findall(r"^\s*(input|output)\s+([^;]*);", match.group(3), re.MULTILINE):
+                for name in names.split(","):
+                    directions[name.strip()] = kind
+            order = [name.strip() for name in match.group(2).split(",")]
+            ports[match.group(1)] = [(name, directions.get(name)) for name in order]
+    return ports
+
+
+def models(netlist, design, out):
+    """The platform's RVT models as they stand, and a model for every LVT and SLVT cell that instantiates its RVT twin."""
+    stdcell = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
+    files = sorted(stdcell.glob("asap7sc7p5t_*_RVT_TT_*.v"))
+    if len(files) < 5:
+        raise RuntimeError(f"no ASAP7 cell models in {stdcell}")
+    rvt = cell_ports(files)
+    text = netlist.read_text()
+    modules = set(re.findall(r"^\s*module\s+(\w+)", text, re.MULTILINE))
+    used = set(re.findall(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s*\(", text, re.MULTILINE)) - modules - {"module"}
+    macros = {path.stem: path for path in (ROOT / "sim").glob("*.v")}
+    extra = []
+    wrappers = ["// LVT and SLVT cells as their RVT twins", "`timescale 1ns/10ps"]
+    missing = []
+    for cell in sorted(used):
+        if cell in rvt:
+            continue
+        if cell in macros:
+            extra.append(macros[cell])
+            continue
+        if cell == "cdr_channel" and design == "groyne_cdr":
+            extra.append(ROOT / "tests" / "scan" / "cdr_channel_stub.v")
+            continue
+        twin = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", cell)
+        if twin == cell or twin not in rvt or any(direction is None for _, direction in rvt[twin]):
+            missing.append(cell)
+            continue
+        names = [name for name, _ in rvt[twin]]
+        wrappers.append(f"module {cell} ({', '.join(names)});")
+        for name, direction in rvt[twin]:
+            wrappers.append(f"  {direction} {name};")
+        wrappers.append(f"  {twin} twin ({', '.join(f'.{name}({name})' for name in names)});")
+        wrappers.append("endmodule")
+    if missing:
+        raise RuntimeError(f"{design}: no model for {' '.join(missing[:8])}")
+    twins = out / f"{design}.twins.v"
+    twins.write_text("\n".join(wrappers) + "\n")
+    return files + extra + [twins]
+
+
+def simulate(design, netlist, lengths, chain_count, out):
+    """Shift a marked random pattern through all chains at once; return the pattern and the traced outputs."""
+    cycles = max(lengths.values()) + MARGIN
+    generator = random.Random(design)
+    patterns = []
+    for chain in range(chain_count):
+        bits = MARKER + "".join(generator.choice("01") for _ in range(cycles - len(MARKER)))
+        patterns.append(bits)
+    pattern_file = out / f"{design}.pattern.txt"
+    pattern_file.write_text("".join("".join(patterns[chain][cycle] for chain in reversed(range(chain_count))) + "\n"
+                                    for cycle in range(cycles)))
+    trace_file = out / f"{design}.trace.txt"
+    trace_file.unlink(missing_ok=True)
+    binary = out / f"{design}.vvp"
+    binary.unlink(missing_ok=True)
+
+    sources = models(netlist, design, out)
+    bench = ROOT / "tests" / "scan" / "scan_shift_tb.v"
+    command = ["iverilog", "-g2012", "-o", str(binary), "-s", "scan_shift_tb",
+               f"-DDUT={design}", f"-DCHAINS={chain_count}", f"-DCYCLES={cycles}",
+               f'-DPATTERN="{pattern_file}"', f'-DTRACE="{trace_file}"', str(bench), str(netlist)] + [str(path) for path in sources]
+    log = out / f"{design}.iverilog.log"
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=TIMEOUT)
+    if result.returncode or not binary.is_file():
+        raise RuntimeError(f"{design}: iverilog failed, see {log}")
+    log = out / f"{design}.vvp.log"
+    with open(log, "w") as handle:
+        result = subprocess.run(["vvp", "-n", str(binary)], cwd=out, stdout=handle, stderr=subprocess.STDOUT,
+                                timeout=TIMEOUT)
+    if result.returncode or not trace_file.is_file():
+        raise RuntimeError(f"{design}: simulation failed, see {log}")
+    traced = trace_file.read_text().split()
+    if len(traced) != cycles or any(len(line) != chain_count or set(line) - set("01xz") for line in traced):
+        raise RuntimeError(f"{trace_file}: {len(traced)} lines for {cycles} cycles, or an unparsed line")
+    outputs = ["".join(line[chain_count - 1 - chain] for line in traced) for chain in range(chain_count)]
+    return patterns, outputs
+
+
+def measure(pattern, output):
+    """The delay and inversion under which the output repeats the pattern, or None."""
+    for delay in range(len(pattern) - len(MARKER)):
+        for inverted in (False, True):
+            match = all(output[cycle] in "01" and (output[cycle] != pattern[cycle - delay]) == inverted
+                        for cycle in range(delay, len(pattern)))
+            if match:
+                return delay, inverted
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=sorted(LEVELS), help="simulate one level alone")
+    parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build", help="build tree to read")
+    arguments = parser.parse_args()
+    levels = [arguments.level] if arguments.level else list(LEVELS)
+
+    out = ROOT / "build" / "checks" / "scan_shift"
+    out.mkdir(parents=True, exist_ok=True)
+    failures = 0
+
+    def item(passed, text):
+        nonlocal failures
+        print(("PASS " if passed else "FAIL ") + text)
+        failures += 0 if passed else 1
+
+    for design in levels:
+        try:
+            for tool in ("iverilog", "vvp", "openroad"):
+                if shutil.which(tool) is None:
+                    raise RuntimeError(f"{tool} not found")
+            chains_file = arguments.build / design / "scan" / "chains.txt"
+            if not chains_file.is_file():
+                raise RuntimeError(f"no chain list {chains_file}")
+            own = read_lengths(chains_file)
+            if sorted(own) != list(range(LEVELS[design])):
+                raise RuntimeError(f"{chains_file}: chains {sorted(own)}, expected {LEVELS[design]}")
+
+            # the top's ports carry the partitions' chains first, through one stand-in flop each
+            if design == "groyne_cdr":
+                lengths = {chain: 1 for chain in range(PARTITIONS * PARTITION_CHAINS)}
+                lengths.update({PARTITIONS * PARTITION_CHAINS + chain: length for chain, length in own.items()})
+            else:
+                lengths = own
+            netlist = netlist_for(arguments.build, design, chains_file, out)
+            patterns, outputs = simulate(design, netlist, lengths, len(lengths), out)
+
+            for chain, length in sorted(lengths.items()):
+                found = measure(patterns[chain], outputs[chain])
+                expected_inversion = length % 2 == 1
+                if found is None:
+                    item(False, f"{design} chain {chain}: pattern lost ({length} flops listed; "
+                                f"first cycles out {outputs[chain][:24]})")
+                    continue
+                delay, inverted = found
+                passed = delay == length and inverted == expected_inversion
+                item(passed, f"{design} chain {chain}: {delay} shifts for {length} flops listed, pattern "
+                             + ("inverted" if inverted else "upright")
+                             + ("" if inverted == expected_inversion else
+                                f", expected {'inverted' if expected_inversion else 'upright'} for {length} QN flops"))
+        except (OSError, RuntimeError, ValueError, subprocess.TimeoutExpired) as error:
+            item(False, f"{design}: {error}")
+
+    scope = f"{arguments.level} alone" if arguments.level else "both levels"
+    if failures:
+        print(f"FAIL scan shift, {scope}: {failures} items")
+        return 1
+    print(f"PASS scan shift, {scope}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
