@@ -150,11 +150,28 @@ module tie_calc
     end
   end
 
+  // Settling after configuration or BIST
+  // A restart of the delay line (first configuration, end of BIST) clears its
+  // fresh flag one cycle late, and the flag then takes two more stages to get
+  // here, so records stay invalid for four cycles after the enables return.
+  logic       enabled;
+  logic [2:0] settle;
+
+  assign enabled = cfg_valid & ~bist_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enabled) begin
+      settle <= '0;
+    end else if (settle != 3'd4) begin
+      settle <= settle + 3'd1;
+    end
+  end
+
   // Record and hits
   logic             record_valid;
   logic [SLOTS-1:0] slot_valid;
 
-  assign record_valid = fresh_2 & cfg_valid & ~bist_active;
+  assign record_valid = fresh_2 & enabled & (settle == 3'd4);
   assign slot_valid = valid_2 & {SLOTS{record_valid}};
 
   always_ff @(posedge clk) begin
