@@ -15,7 +15,9 @@ set row_step 2.16
 set site_step 0.054
 
 # areas
+# Each flop will become its scan twin, whose extra area is counted here.
 set cell_area 0.0
+set scan_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -24,23 +26,25 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros [list [$inst getName] [$master getName] $inst]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regsub {^DFFHQN(x\d+)} [$master getName] {SDFH\1} twin_name]} {
+    set twin [[ord::get_db] findMaster $twin_name]
+    set scan_area [expr {$scan_area + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
 set macros [lsort -index 0 $macros]
-set core_area [expr {($cell_area * $::env(PLACED_CELL_RATIO) + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
+set core_area [expr {(($cell_area + $scan_area) * $::env(ROUTED_CELL_RATIO) + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+puts [format "floorplan: cells %.0f um2, scan %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $scan_area $macro_area $core_area]
 
 # SRAM columns
 # Each column entry takes the next instance of its master in name order, so the
-# capture buffers, histogram banks, edge buffer and delay line fall where the data
-# flow wants them without naming instances. Side columns stand on the south edge;
-# the spine's two faces stand back to back at the middle of the core.
-foreach side {WEST EAST SPINE_WEST SPINE_EAST} {
+# capture buffers, the edge buffer, the delay line and the histogram banks fall
+# where the data flow wants them without naming instances.
+foreach side {WEST EAST} {
   set column {}
   set height 0.0
-  set column_width($side) 0.0
   foreach name $::env(MACROS_$side) {
     set index [lsearch -index 1 $macros $name]
     if {$index < 0} {
@@ -48,12 +52,9 @@ foreach side {WEST EAST SPINE_WEST SPINE_EAST} {
     }
     set inst [lindex $macros $index 2]
     set macros [lreplace $macros $index $index]
-    if {[llength $column]} {
-      set height [expr {ceil(($height + $::env(MACRO_GAP)) / $row_step) * $row_step}]
-    }
+    set height [expr {ceil(($height + $::env(MACRO_GAP)) / $row_step) * $row_step}]
     lappend column $inst
     set height [expr {$height + double([[$inst getMaster] getHeight]) / $dbu}]
-    set column_width($side) [expr {max($column_width($side), double([[$inst getMaster] getWidth]) / $dbu)}]
   }
   set columns($side) $column
   set column_height($side) $height
@@ -63,7 +64,7 @@ if {[llength $macros]} {
 }
 
 # outline
-# The taller side column plus the north pin band sets the height; the area sets the width.
+# The taller column plus the north pin band sets the height; the area sets the width.
 set tallest [expr {max($column_height(WEST), $column_height(EAST))}]
 set core_height [expr {ceil(($tallest + $::env(MACRO_KEEPOUT) + $::env(PIN_BAND)) / $row_step) * $row_step}]
 set core_width [expr {ceil($core_area / $core_height / $row_step) * $row_step}]
@@ -81,20 +82,16 @@ source $::env(TRACKS_TCL)
 puts [format "floorplan: core %.2f x %.2f um, aspect %.2f" $core_width $core_height $aspect]
 
 # macro placement
-# Every master has its pins on its left edge: R0 faces west and MY faces east.
-set middle [expr {round(($margin + $core_width / 2) / $site_step) * $site_step}]
-set spine_height [expr {max($column_height(SPINE_WEST), $column_height(SPINE_EAST))}]
-set spine_bottom [expr {round(($margin + $core_height * $::env(SPINE_CENTER) - $spine_height / 2) / $row_step) * $row_step}]
-foreach side {WEST EAST SPINE_WEST SPINE_EAST} orient {MY R0 R0 MY} bottom [list $margin $margin $spine_bottom $spine_bottom] {
-  set y $bottom
+# Every master has its pins on its left edge: MY faces them east, R0 west.
+foreach side {WEST EAST} orient {MY R0} {
+  set y $margin
   foreach inst $columns($side) {
     set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    switch $side {
-      WEST { set x $margin }
-      EAST { set x [expr {floor(($core_right - $width) / $site_step) * $site_step}] }
-      SPINE_WEST { set x [expr {$middle - ceil($width / $site_step) * $site_step}] }
-      SPINE_EAST { set x $middle }
+    if {$side eq "WEST"} {
+      set x $margin
+    } else {
+      set x [expr {floor(($core_right - $width) / $site_step) * $site_step}]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     set y [expr {ceil(($y + $height + $::env(MACRO_GAP)) / $row_step) * $row_step}]

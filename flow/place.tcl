@@ -8,6 +8,7 @@ foreach pattern $::env(DONT_USE) {
   set_dont_use [get_lib_cells */$pattern]
 }
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 if {$::env(PLACE_STEP) eq "global"} {
   # pins follow a first spread of the cells
@@ -25,6 +26,35 @@ if {$::env(PLACE_STEP) eq "global"} {
 # repair
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports skips the inputs under case analysis, which switch in test.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {![llength $loads]} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(MIN_BUFFER) 0]] ${name}_input_buffer]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm [lindex $::env(MIN_BUFFER) 1]] connect $net
+  [$buffer findITerm [lindex $::env(MIN_BUFFER) 2]] connect $buffered
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+}
 repair_design
 global_connect
 
@@ -46,7 +76,6 @@ puts $report [format "hold worst slack, fast, before the tree: %.1f ps" [expr {$
 set counts [dict create L 0 R 0 SL 0]
 set cells 0
 set cell_area 0.0
-set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue

@@ -17,10 +17,12 @@ SCAN_CHAINS = 4
 SCAN_BALANCE = 0.10
 PIN_SIDES = {
     "south": ["smp_*"],
-    "north": ["clk_*", "rst_*", "bc_*", "bist_cmd*", "edge_out*", "tie_rec*", "bist_err*"],
-    "west": ["ring_in*", "test_mode", "scan_*"],
+    "north": ["clk_*", "rst_*", "bc_*", "bist_cmd*", "edge_out*", "tie_rec*", "bist_err*", "scan_*", "test_mode"],
+    "west": ["ring_in*"],
     "east": ["ring_out*"],
 }
+EDGE_TOLERANCE = 0.1
+FIRST_STAGE = re.compile(r"\.meta(\\?\[\d+\\?\])?_reg$")
 
 FACING = {"R0": "W", "N": "W", "MY": "E", "FN": "E", "MX": "W", "FS": "W", "R180": "E", "S": "E"}
 TURNED = {"R90", "R270", "MXR90", "MYR90", "W", "E", "FW", "FE"}
@@ -122,6 +124,10 @@ def read_def(path):
                 design["route_layers"].update(re.findall(r"(?:\+ (?:ROUTED|FIXED)|NEW) (M\d+)", joined))
             elif section == "SPECIALNETS":
                 design["special_layers"].update(re.findall(r"(?:\+ (?:ROUTED|FIXED|SHIELD)|NEW) (M\d+)", " ".join(item)))
+    design["connections"] = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            design["connections"][(instance, pin)] = net
     return design
 
 
@@ -142,39 +148,69 @@ def layer_number(name):
     return int(name[1:]) if name and re.fullmatch(r"M\d+", name) else 99
 
 
-def trace_chains(design, lef):
-    connections = {}
-    for net, pins in design["nets"].items():
-        for instance, pin in pins:
-            connections[(instance, pin)] = net
-    loads = {}
-    for net, pins in design["nets"].items():
-        loads[net] = [(instance, pin) for instance, pin in pins]
+def clock_of(design, drivers, instance):
+    """The port that clocks an instance, through the tree's buffers and inverters."""
+    net = design["connections"].get((instance, "CLK"))
+    for _ in range(64):
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        if driver[0] == "PIN":
+            return driver[1]
+        net = design["connections"].get((driver[0], "A"))
+    return None
+
+
+def trace_chains(design):
+    """Each chain from its scan_in port: (port, end, flops and latches in order)."""
+    connections = design["connections"]
+    components = design["components"]
+
+    def next_stage(net):
+        # Through buffers and inverters, hold buffers included, to the next SI,
+        # lock-up latch or scan_out; functional loads on the way lead nowhere.
+        queue = [net]
+        seen = set()
+        while queue:
+            net = queue.pop(0)
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in design["nets"].get(net, []):
+                master = components.get(instance, {}).get("master", "")
+                if instance == "PIN" and pin.startswith("scan_out"):
+                    return "end", pin
+                if master.startswith("SDF") and pin == "SI":
+                    return "flop", instance
+                if master.startswith("DLL") and pin == "D":
+                    return "latch", instance
+            for instance, pin in design["nets"].get(net, []):
+                master = components.get(instance, {}).get("master", "")
+                if re.match(r"(BUF|INV|HB)", master) and pin == "A" and connections.get((instance, "Y")):
+                    queue.append(connections[(instance, "Y")])
+        return None, None
+
     chains = []
     for port in sorted(name for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name)):
         net = connections.get(("PIN", port))
-        length = 0
-        seen = set()
+        elements = []
         end = None
-        while net and net not in seen:
-            seen.add(net)
-            step = None
-            for instance, pin in loads.get(net, []):
-                if instance == "PIN" and pin.startswith("scan_out"):
-                    end = pin
-                    break
-                master = design["components"].get(instance, {}).get("master", "")
-                if master.startswith("SDF") and pin == "SI":
-                    length += 1
-                    step = connections.get((instance, "QN"))
-                    break
-                if re.match(r"(BUF|INV|HB)", master) and pin == "A":
-                    step = connections.get((instance, "Y"))
-                    break
-            if end or not step:
+        visited = set()
+        while net and net not in visited:
+            visited.add(net)
+            kind, name = next_stage(net)
+            if kind == "end":
+                end = name
                 break
-            net = step
-        chains.append((port, end, length))
+            if kind == "flop":
+                elements.append(name)
+                net = connections.get((name, "QN"))
+            elif kind == "latch":
+                elements.append(("latch", name))
+                net = connections.get((name, "Q"))
+            else:
+                break
+        chains.append((port, end, elements))
     return chains
 
 
@@ -272,8 +308,11 @@ def main():
     if unknown:
         report.item("masters", False, f"no LEF size for {', '.join(sorted(unknown))}")
     utilization = 100.0 * area / (width * height)
-    report.item("utilization", abs(utilization - TARGET_UTILIZATION) <= arguments.tolerance,
-                f"{utilization:.1f}% of the core (cells, taps and macros), target {TARGET_UTILIZATION:g} +/- {arguments.tolerance:g}")
+    detail = f"{utilization:.1f}% of the core (cells, taps and macros), target {TARGET_UTILIZATION:g} +/- {arguments.tolerance:g}"
+    if design["route_layers"]:
+        report.item("utilization", abs(utilization - TARGET_UTILIZATION) <= arguments.tolerance, detail)
+    else:
+        report.skip("utilization", f"{detail}, read once routed")
     unplaced = [name for name, component in design["components"].items() if component["status"] == "UNPLACED"]
     report.item("placed", not unplaced, f"{len(unplaced)} unplaced instances" + (f", first {unplaced[0]}" if unplaced else ""))
 
@@ -306,9 +345,14 @@ def main():
         report.item("keep-outs, cells", not intruders,
                     f"{len(intruders)} cells within {keepout:g} um of a macro" + (f", first {intruders[0]}" if intruders else ""))
 
-    # macros: orientation and pins facing the logic
+    # macros: on the west and east edges, pins facing the logic
     if not macros:
         report.item("macros", False, "no macro in the DEF")
+    inside = [name for name, component, box in macros
+              if box[0] - core[0] > EDGE_TOLERANCE and core[2] - box[2] > EDGE_TOLERANCE]
+    report.item("macros on the edges", bool(macros) and not inside,
+                f"{len(macros) - len(inside)} of {len(macros)} against the west or east edge"
+                + (f", inside: {', '.join(inside)}" if inside else ""))
     for name, component, box in macros:
         master = lef[component["master"]]
         edges = set()
@@ -373,16 +417,50 @@ def main():
         report.item("power grid", False, "no supply wiring in the DEF")
 
     # scan chains
+    # Every scan flop on one of the chains, the chains within 10% of each other,
+    # a lock-up latch wherever a chain changes clock, and no chain ending on a
+    # synchronizer's first stage.
     scan_flops = sum(1 for component in design["components"].values() if component["master"].startswith("SDF"))
     if scan_flops == 0 and not arguments.require_scan:
         report.skip("scan chains", "no scan flip-flop yet")
     else:
-        chains = trace_chains(design, lef)
+        drivers = {}
+        for (instance, pin), net in design["connections"].items():
+            if instance == "PIN":
+                if design["pins"].get(pin, {}).get("use") != "POWER" and pin.startswith("clk"):
+                    drivers[net] = ("PIN", pin)
+            elif pin == "Y" and re.match(r"(BUF|INV|CKINV)", design["components"].get(instance, {}).get("master", "")):
+                drivers[net] = (instance, pin)
+        chains = trace_chains(design)
         complete = [chain for chain in chains if chain[1] and chain[2]]
-        lengths = [chain[2] for chain in complete]
+        lengths = [sum(1 for element in chain[2] if isinstance(element, str)) for chain in complete]
         balanced = bool(lengths) and max(lengths) <= (1 + SCAN_BALANCE) * min(lengths)
-        report.item("scan chains", len(complete) == SCAN_CHAINS and balanced,
-                    f"{len(complete)} of {SCAN_CHAINS} stitched, lengths {lengths}, {scan_flops} scan flops")
+        report.item("scan chains", len(complete) == SCAN_CHAINS and balanced and sum(lengths) == scan_flops,
+                    f"{len(complete)} of {SCAN_CHAINS} stitched, lengths {lengths}, {sum(lengths)} of {scan_flops} scan flops")
+        unlatched = []
+        ends = []
+        for port, end, elements in complete:
+            previous = None
+            latched = False
+            for element in elements:
+                if not isinstance(element, str):
+                    latched = True
+                    continue
+                clock = clock_of(design, drivers, element)
+                if clock is None:
+                    unlatched.append(f"{element} has no clock port")
+                elif previous and clock != previous and not latched:
+                    unlatched.append(f"{port} at {element}")
+                previous = clock
+                latched = False
+            last = [element for element in elements if isinstance(element, str)][-1]
+            if FIRST_STAGE.search(last):
+                ends.append(f"{port} on {last}")
+        report.item("scan clocks", bool(complete) and not unlatched,
+                    "a lock-up latch at each change of clock" if not unlatched
+                    else f"{len(unlatched)} changes without a latch, first {unlatched[0]}")
+        report.item("scan ends", bool(complete) and not ends,
+                    "no chain ends on a synchronizer's first stage" if not ends else ", ".join(ends))
 
     print(f"{'FAIL' if report.failed else 'PASS'}: {report.failed} failed")
     return 1 if report.failed else 0
