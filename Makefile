@@ -17,7 +17,7 @@ SDC_MODES := func shift bist
 RTL := rtl/cdr_pkg.sv $(filter-out rtl/cdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 export FLOW_HOME PLATFORM_DIR NUM_THREADS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
-export SLOW_CELL_LIBS FAST_CELL_LIBS SITE TAP_CELL RC_TCL TRACKS_TCL DONT_USE SLVT_LIMIT
+export SLOW_CELL_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS SITE TAP_CELL RC_TCL TRACKS_TCL DONT_USE SLVT_LIMIT MIN_BUFFER
 export TMPDIR := /tmp
 
 YOSYS := yosys
@@ -37,10 +37,24 @@ run = $(OPENROAD) $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 # a design's own settings, NAME_X in flow/NAME.mk, as X in the environment
 settings = $(foreach var,$(filter $(1)_%,$(.VARIABLES)),$(patsubst $(1)_%,%,$(var))='$($(var))')
 
-.PHONY: FORCE all clean ci-place
-.PHONY: $(foreach design,$(DESIGNS),synth-$(design) floorplan-$(design) pdn-$(design) global-$(design) place-$(design) check-$(design))
+# the settings that each stage reads, for its stamp, so that a new setting for a
+# late stage does not rerun the early ones
+FLOORPLAN_SETTINGS := CORE_UTILIZATION ROUTED_CELL_RATIO MAX_ASPECT CORE_MARGIN MACROS_WEST MACROS_EAST \
+  MACRO_KEEPOUT MACRO_GAP PINS_SOUTH PINS_NORTH PINS_WEST PINS_EAST PIN_BAND PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+PDN_SETTINGS := PDN_M5_PITCH PDN_M6_PITCH
+GLOBAL_SETTINGS := $(FLOORPLAN_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
+SCAN_SETTINGS := SCAN_CHAINS
+DETAIL_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUFFER SRAM_LEAD SRAM_TAP_DELAY HOLD_MARGIN
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN FILL_CELLS
+FINAL_SETTINGS := FILL_CELLS
+stage_settings = $(foreach name,$($(2)_SETTINGS),$(name)='$($(1)_$(name))')
 
-all: place-cdr_channel synth-groyne_cdr
+.PHONY: FORCE all clean ci-place
+.PHONY: $(foreach design,$(DESIGNS),synth-$(design) floorplan-$(design) pdn-$(design) global-$(design) scan-$(design) \
+  place-$(design) cts-$(design) route-$(design) final-$(design) views-$(design) check-$(design))
+
+all: final-cdr_channel synth-groyne_cdr
 
 # synthesis
 $(BUILD)/%/synth/inputs.md5: $(RTL) flow/synth.tcl flow/config.mk FORCE
@@ -55,8 +69,8 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.md5
 	@cat $(@D)/cells.txt
 
 # floorplan, power grid and placement of a hardened block
-$(BUILD)/%/floorplan/inputs.md5: $(BUILD)/%/synth/netlist.v flow/floorplan.tcl flow/load.tcl flow/config.mk flow/%.mk FORCE
-	$(call stamp,'$(call settings,$*)')
+$(BUILD)/%/floorplan/inputs.md5: $(BUILD)/%/synth/netlist.v flow/floorplan.tcl flow/pins.tcl flow/load.tcl flow/config.mk FORCE
+	$(call stamp,'$(call stage_settings,$*,FLOORPLAN)')
 
 $(BUILD)/%/floorplan/floorplan.odb: $(BUILD)/%/floorplan/inputs.md5
 	@echo "floorplan: $*"
@@ -64,29 +78,92 @@ $(BUILD)/%/floorplan/floorplan.odb: $(BUILD)/%/floorplan/inputs.md5
 	$(call run,$(@D)/floorplan.log,flow/floorplan.tcl)
 
 $(BUILD)/%/pdn/inputs.md5: $(BUILD)/%/floorplan/floorplan.odb flow/pdn.tcl flow/load.tcl FORCE
-	$(call stamp,'$(call settings,$*)')
+	$(call stamp,'$(call stage_settings,$*,PDN)')
 
 $(BUILD)/%/pdn/pdn.odb: $(BUILD)/%/pdn/inputs.md5
 	@echo "power grid: $*"
 	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/floorplan/floorplan.odb $(call settings,$*) \
 	$(call run,$(@D)/pdn.log,flow/pdn.tcl)
 
-$(BUILD)/%/place/global.md5: $(BUILD)/%/pdn/pdn.odb flow/place.tcl flow/load.tcl flow/sdc/%.func.sdc FORCE
-	$(call stamp,'$(call settings,$*)')
+$(BUILD)/%/place/global.md5: $(BUILD)/%/pdn/pdn.odb flow/place.tcl flow/pins.tcl flow/load.tcl flow/sdc/%.func.sdc FORCE
+	$(call stamp,'$(call stage_settings,$*,GLOBAL)')
 
 $(BUILD)/%/place/global.odb: $(BUILD)/%/place/global.md5
 	@echo "global placement: $*"
 	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/pdn/pdn.odb SDC=flow/sdc/$*.func.sdc PLACE_STEP=global \
 	$(call settings,$*) $(call run,$(@D)/global.log,flow/place.tcl)
 
-$(BUILD)/%/place/detail.md5: $(BUILD)/%/place/global.odb flow/place.tcl flow/load.tcl flow/sdc/%.func.sdc FORCE
-	$(call stamp,'$(call settings,$*)')
+# scan chains stitched by location
+$(BUILD)/%/scan/inputs.md5: $(BUILD)/%/place/global.odb flow/scan.tcl flow/load.tcl FORCE
+	$(call stamp,'$(call stage_settings,$*,SCAN)')
+
+$(BUILD)/%/scan/scan.odb: $(BUILD)/%/scan/inputs.md5
+	@echo "scan: $*"
+	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/place/global.odb CHAINS=$(@D)/chains.txt $(call settings,$*) \
+	$(call run,$(@D)/scan.log,flow/scan.tcl)
+	@grep '^scan:' $(@D)/scan.log
+
+$(BUILD)/%/place/detail.md5: $(BUILD)/%/scan/scan.odb flow/place.tcl flow/load.tcl flow/sdc/%.func.sdc FORCE
+	$(call stamp,'$(call stage_settings,$*,DETAIL)')
 
 $(BUILD)/%/place/place.odb: $(BUILD)/%/place/detail.md5
 	@echo "detailed placement: $*"
-	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/place/global.odb SDC=flow/sdc/$*.func.sdc PLACE_STEP=detail \
+	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/scan/scan.odb SDC=flow/sdc/$*.func.sdc PLACE_STEP=detail \
 	$(call settings,$*) $(call run,$(@D)/place.log,flow/place.tcl)
 	@cat $(@D)/report.txt
+
+# clock tree and repair at both corners
+$(BUILD)/%/cts/inputs.md5: $(BUILD)/%/place/place.odb flow/cts.tcl flow/load.tcl flow/sdc/%.func.sdc flow/sdc/%.shift.sdc FORCE
+	$(call stamp,'$(call stage_settings,$*,CTS)')
+
+$(BUILD)/%/cts/cts.odb: $(BUILD)/%/cts/inputs.md5
+	@echo "clock tree: $*"
+	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/place/place.odb SDC=flow/sdc/$*.func.sdc SHIFT_SDC=flow/sdc/$*.shift.sdc \
+	$(call settings,$*) $(call run,$(@D)/cts.log,flow/cts.tcl)
+	@cat $(@D)/report.txt
+
+# routing
+$(BUILD)/%/route/inputs.md5: $(BUILD)/%/cts/cts.odb flow/route.tcl flow/load.tcl flow/sdc/%.func.sdc FORCE
+	$(call stamp,'$(call stage_settings,$*,ROUTE)')
+
+$(BUILD)/%/route/route.odb: $(BUILD)/%/route/inputs.md5
+	@echo "routing: $*"
+	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/cts/cts.odb SDC=flow/sdc/$*.func.sdc \
+	$(call settings,$*) $(call run,$(@D)/route.log,flow/route.tcl)
+	@cat $(@D)/report.txt
+
+# final database, netlist, parasitics, layout and views for the top
+$(BUILD)/%/final/inputs.md5: $(BUILD)/%/route/route.odb flow/finish.tcl flow/load.tcl flow/sdc/%.func.sdc FORCE
+	$(call stamp,'$(call stage_settings,$*,FINAL)')
+
+$(BUILD)/%/final/final.odb: $(BUILD)/%/final/inputs.md5
+	@echo "final: $*"
+	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/route/route.odb SDC=flow/sdc/$*.func.sdc \
+	$(call settings,$*) $(call run,$(@D)/finish.log,flow/finish.tcl)
+	@cat $(@D)/report.txt
+
+$(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.odb flow/stream.py
+	@echo "layout: $*"
+	@klayout -zz -r flow/stream.py -rd design=$* -rd def_file=$(BUILD)/$*/final/final.def -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+	  -rd gds_files='$(CELL_GDS)' > $(@D)/stream.log 2>&1 || { tail -n 30 $(@D)/stream.log; exit 1; }
+
+$(BUILD)/%/final/layout.png: $(BUILD)/%/final/final.odb flow/image.tcl
+	@INPUT_DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(call run,$(@D)/image.log,flow/image.tcl)
+
+# views for the top, one corner a session, from the routed block
+define views
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final/final.odb flow/top/abstract.tcl
+	@mkdir -p $$(@D)
+	@CHANNEL_DB=$$< LEF=$$@ $$(call run,$$(@D)/lef.log,flow/top/abstract.tcl)
+	@echo $$< > $$(@D)/source.txt
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final/final.odb flow/views.tcl flow/sdc/$(1).view.sdc
+	@mkdir -p $$(@D)
+	@DESIGN=$(1) INPUT_DB=$$< SPEF=$(BUILD)/$(1)/final/final.spef SDC=flow/sdc/$(1).view.sdc CORNER=$$* LIB=$$@ \
+	$$(call run,$$(@D)/$$*.log,flow/views.tcl)
+endef
+$(foreach design,$(DESIGNS),$(eval $(call views,$(design))))
 
 # design checks after global placement, in every constraint mode, run every time
 $(addprefix check-,$(DESIGNS)): check-%: $(BUILD)/%/place/global.odb
@@ -102,12 +179,19 @@ $(foreach design,$(DESIGNS),$(eval synth-$(design): $(BUILD)/$(design)/synth/net
 $(foreach design,$(DESIGNS),$(eval floorplan-$(design): $(BUILD)/$(design)/floorplan/floorplan.odb))
 $(foreach design,$(DESIGNS),$(eval pdn-$(design): $(BUILD)/$(design)/pdn/pdn.odb))
 $(foreach design,$(DESIGNS),$(eval global-$(design): $(BUILD)/$(design)/place/global.odb))
+$(foreach design,$(DESIGNS),$(eval scan-$(design): $(BUILD)/$(design)/scan/scan.odb))
 $(foreach design,$(DESIGNS),$(eval place-$(design): $(BUILD)/$(design)/place/place.odb))
+$(foreach design,$(DESIGNS),$(eval cts-$(design): $(BUILD)/$(design)/cts/cts.odb))
+$(foreach design,$(DESIGNS),$(eval route-$(design): $(BUILD)/$(design)/route/route.odb))
+$(foreach design,$(DESIGNS),$(eval views-$(design): $(BUILD)/$(design)/views/$(design).lef \
+  $(foreach corner,slow fast typical,$(BUILD)/$(design)/views/$(design)_$(corner).lib)))
+$(foreach design,$(DESIGNS),$(eval final-$(design): $(BUILD)/$(design)/final/final.gds \
+  $(BUILD)/$(design)/final/layout.png views-$(design)))
 
 # top level
 # The top has a flow of its own: its synthesis keeps the register copies that feed
 # each partition, which a flat run of flow/synth.tcl would merge into one.
-TOP_TARGETS := synth-groyne_cdr views-cdr_channel floorplan-groyne_cdr pdn-groyne_cdr place-groyne_cdr
+TOP_TARGETS := synth-groyne_cdr floorplan-groyne_cdr pdn-groyne_cdr place-groyne_cdr
 .PHONY: $(TOP_TARGETS)
 $(TOP_TARGETS):
 	env -u SLOW_CELL_LIBS $(MAKE) -f flow/top.mk $@ BUILD=$(BUILD)
