@@ -158,7 +158,7 @@ acknowledged and does nothing else.
    * - 0x000
      - ``ID``
      - RO
-     - top 0x47430100; partition 0x43480100 + TAPS
+     - top 0x47430100; partition 0x43480104 (0x43480100 + TAPS)
    * - 0x001
      - ``STATUS``
      - RO
@@ -217,7 +217,7 @@ Partition registers
    * - 0x020 + m
      - ``COEF_SHADOW[m]``
      - RW
-     - 15:0 g[m] (0), m = 0 to TAPS - 2
+     - 15:0 g[m] (0), m = 0 to 2
    * - 0x030 + m
      - ``COEF_ACTIVE[m]``
      - RO

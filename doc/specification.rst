@@ -202,7 +202,9 @@ partition forms its channel phase for block n, with t = n + 13, as
     C(t) = (sum over m = 0 .. TAPS-2 of g[m] * d(t - m) + 2^14) >> 15   (arithmetic shift, modulo 2^24)
 
 where g[m] are the FIR's tail sums g[m] = h[m+1] + ... + h[TAPS-1] of the
-jitter-transfer taps h[k]. The registers hold g directly, in Q1.15. This equals
+jitter-transfer taps h[k]. TAPS is 4, so each partition holds three tail sums:
+the filter is most of the partition's logic, about 2,000 cells a tap, and four
+taps bring the placed partition nearest its planned size (see the run records). The registers hold g directly, in Q1.15. This equals
 the FIR of the unwrapped phase less a constant, its DC gain is exactly one for
 every coefficient set, a load passes through in one step because d is zero on
 the load cycle, and no rounding error accumulates. With all g[m] zero (the

@@ -16,7 +16,7 @@ package cdr_pkg;
   localparam int CHANNELS = 8;
 
   // jitter-transfer taps h[0..TAPS-1]; the partition holds TAPS-1 tail sums
-  localparam int TAPS = 8;
+  localparam int TAPS = 4;
 
   localparam logic [6:0] DELAY_RESET = 7'd11;
 

@@ -1,5 +1,8 @@
 // Cycle reference of the channel datapath and the clock-recovery loop
 
+// FIR tail sums held by each partition (TAPS - 1)
+localparam int COEFS = 3;
+
 class cdr_ref_model;
 
   // Configuration in effect
@@ -12,12 +15,12 @@ class cdr_ref_model;
   bit [7:0] thr_rise [8];
   bit [7:0] thr_fall [8];
   bit [23:0] offset [8];
-  bit signed [15:0] coef [8][7];
+  bit signed [15:0] coef [8][COEFS];
 
   // Second channel configuration for switch searches
   bit alt_on [8];
   bit [23:0] alt_offset [8];
-  bit signed [15:0] alt_coef [8][7];
+  bit signed [15:0] alt_coef [8][COEFS];
 
   // Loop events at a given edge
   longint load_at;
@@ -60,7 +63,7 @@ class cdr_ref_model;
       offset[c] = '0;
       alt_on[c] = 1'b0;
       alt_offset[c] = '0;
-      for (int m = 0; m < 7; m++) begin
+      for (int m = 0; m < COEFS; m++) begin
         coef[c][m] = '0;
         alt_coef[c][m] = '0;
       end
@@ -231,7 +234,7 @@ class cdr_ref_model;
       bit alternate;
       alternate = use_alt && alt_on[c];
       acc = 0;
-      for (int m = 0; m < 7; m++) begin
+      for (int m = 0; m < COEFS; m++) begin
         longint g;
         g = alternate ? longint'(alt_coef[c][m]) : longint'(coef[c][m]);
         acc += g * dev_h[(t - m) & 255];

@@ -7,7 +7,7 @@ module groyne_cdr_tb;
 
   localparam int NODES = 9;
   localparam real RING_PERIOD = 4.0;
-  localparam longint WATCHDOG_NS = 1_500_000;
+  localparam longint WATCHDOG_NS = 150_000;
 
   // Ring registers
   localparam bit [8:0] REG_ID = 9'h000;
@@ -32,7 +32,7 @@ module groyne_cdr_tb;
   localparam bit [8:0] REG_BIST_CTRL = 9'h016;
 
   localparam bit [31:0] TOP_ID = 32'h47430100;
-  localparam bit [31:0] CHANNEL_ID = 32'h43480108;
+  localparam bit [31:0] CHANNEL_ID = 32'h43480104;
 
   // Fetch outcomes
   localparam int DONE = 0;
@@ -321,8 +321,6 @@ module groyne_cdr_tb;
   endtask
 
   // Posted read or write of a core address; STATUS and FETCH_DATA follow the start after a short pause
-  int fetch_polls;
-  int fetch_pause;
 
   task automatic fetch(input int node, input bit [15:0] address, input bit write, input bit [31:0] wdata,
                        output bit [31:0] data, output int outcome);
@@ -334,7 +332,7 @@ module groyne_cdr_tb;
     outcome = LOST;
     if (write) ring_send(node, 1'b1, REG_FETCH_WDATA, wdata);
     ring_send(node, 1'b1, REG_FETCH_ADDR, {write, 15'h0, address});
-    repeat (fetch_pause) ring_tx.push_back('0);
+    repeat (4) ring_tx.push_back('0);
     ring_send(node, 1'b0, REG_STATUS, 32'h0);
     ring_send(node, 1'b0, REG_FETCH_DATA, 32'h0);
     if (write) begin
@@ -356,7 +354,6 @@ module groyne_cdr_tb;
     while (status[2] && tries < 60) begin
       ring_read(node, REG_STATUS, status);
       tries++;
-      fetch_polls++;
       if (!status[2] && status[3]) ring_read(node, REG_FETCH_DATA, data);
     end
     if (status[2]) begin
@@ -541,7 +538,6 @@ module groyne_cdr_tb;
   bit vector_check;
   int vector_miss [2];
   string vector_first_miss [2];
-  longint vector_blocks;
   longint vector_slots;
   int vector_first_busy;
 
@@ -585,7 +581,8 @@ module groyne_cdr_tb;
     bit [511:0] expected;
 
     if (valid_low_from >= 0 && cyc >= valid_low_from && cyc <= valid_low_until && tie_valid !== 1'b0) begin
-      error("tie_valid high inside a window where no record may be valid");
+      error($sformatf("tie_valid high %0d edges into a window where no record may be valid, channel 0 record %h",
+                      cyc - valid_low_from, tie_data[63:0]));
       valid_low_from = -1;
     end
     if (tie_valid !== valid_before) begin
@@ -619,9 +616,6 @@ module groyne_cdr_tb;
     block = next_block(cyc + 1);
     smp_data <= block[1023:0];
     smp_valid <= block[1031:1024];
-    if (vector_on && cyc + 1 >= vector_start && cyc + 1 < vector_start + vector_length) begin
-      for (int c = 0; c < 8; c++) vector_blocks += block[1024 + c];
-    end
     for (int c = 0; c < 8; c++) begin
       if (capture_logging[c] && block[1024 + c]) capture_log[c].push_back(block[128*c +: 128]);
     end
@@ -793,11 +787,11 @@ module groyne_cdr_tb;
     model.offset[c] = value;
   endtask
 
-  task automatic write_coefs(int c, bit signed [15:0] values [7]);
-    for (int m = 0; m < 7; m++) ring_write(1 + c, REG_COEF_SHADOW + 9'(m), {16'h0, values[m]});
+  task automatic write_coefs(int c, bit signed [15:0] values [COEFS]);
+    for (int m = 0; m < COEFS; m++) ring_write(1 + c, REG_COEF_SHADOW + 9'(m), {16'h0, values[m]});
   endtask
 
-  task automatic set_coefs(int c, bit signed [15:0] values [7]);
+  task automatic set_coefs(int c, bit signed [15:0] values [COEFS]);
     write_coefs(c, values);
     ring_write(1 + c, REG_COEF_COMMIT, 32'h1);
     model.coef[c] = values;
@@ -939,7 +933,7 @@ module groyne_cdr_tb;
     end
   endtask
 
-  bit signed [15:0] shadow [8][7];
+  bit signed [15:0] shadow [8][COEFS];
 
   function automatic void model_configure(int node, bit [8:0] address, bit [31:0] data);
     if (node == 0) begin
@@ -962,7 +956,7 @@ module groyne_cdr_tb;
         model.thr_fall[c] = data[15:8];
       end
       if (address == REG_OFFSET) model.offset[c] = data[23:0];
-      if (address >= REG_COEF_SHADOW && address < REG_COEF_SHADOW + 7) shadow[c][address - REG_COEF_SHADOW] = data[15:0];
+      if (address >= REG_COEF_SHADOW && address < REG_COEF_SHADOW + COEFS) shadow[c][address - REG_COEF_SHADOW] = data[15:0];
       if (address == REG_COEF_COMMIT) model.coef[c] = shadow[c];
     end
   endfunction
@@ -1028,7 +1022,6 @@ module groyne_cdr_tb;
     vector_length = rows;
     vector_start = cyc + 2;
     vector_miss = '{0, 0};
-    vector_blocks = 0;
     vector_slots = 0;
     vector_first_busy = -1;
     vector_on = 1'b1;
@@ -1087,9 +1080,7 @@ module groyne_cdr_tb;
     scan_in = '0;
     stray_watch = 1'b0;
     rx_phase = 0;
-    fetch_polls = 0;
-    fetch_pause = 4;
-    if ($value$plusargs("fetch_pause=%d", fetch_pause)) ;
+
     bench_live = 1'b0;
     model_on = 1'b0;
     check_on = 1'b0;
@@ -1129,7 +1120,6 @@ module groyne_cdr_tb;
 
     bench_live = 1'b0;
     $display("FIGURE cycles %0d", cyc);
-    $display("fetch polls %0d", fetch_polls);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;

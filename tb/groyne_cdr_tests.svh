@@ -15,9 +15,9 @@
     bit refused;
     bit [8:0] top_regs [6];
     bit [31:0] top_masks [6];
-    bit [8:0] chan_regs [13];
-    bit [31:0] chan_masks [13];
-    bit [31:0] written [9][13];
+    bit [8:0] chan_regs [9];
+    bit [31:0] chan_masks [9];
+    bit [31:0] written [9][9];
     bit [8:0] unused [10];
     packet_t packet;
     bit got;
@@ -25,11 +25,10 @@
     top_regs = '{REG_LANE, REG_LOOP_GAIN, REG_LOAD_PHASE, REG_LOAD_FREQ, REG_DELAY, REG_FETCH_WDATA};
     top_masks = '{32'h7, 32'hF0F, 32'hFFFFFF, 32'h7FFFFF, 32'h7F, 32'hFFFFFFFF};
     chan_regs = '{REG_THRESH, REG_OFFSET, REG_HIST_CTRL, REG_CAPTURE_CTRL, REG_EDGE_CTRL, REG_FETCH_WDATA,
-                  REG_COEF_SHADOW, REG_COEF_SHADOW + 9'd1, REG_COEF_SHADOW + 9'd2, REG_COEF_SHADOW + 9'd3,
-                  REG_COEF_SHADOW + 9'd4, REG_COEF_SHADOW + 9'd5, REG_COEF_SHADOW + 9'd6};
+                  REG_COEF_SHADOW, REG_COEF_SHADOW + 9'd1, REG_COEF_SHADOW + 9'd2};
     chan_masks = '{32'hFFFF, 32'hFFFFFF, 32'h1, 32'h1, 32'h1, 32'hFFFFFFFF,
-                   32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF};
-    unused = '{9'h005, 9'h00F, 9'h017, 9'h01F, 9'h027, 9'h02F, 9'h037, 9'h040, 9'h0FF, 9'h1FF};
+                   32'hFFFF, 32'hFFFF, 32'hFFFF};
+    unused = '{9'h005, 9'h00F, 9'h017, 9'h01F, 9'h023, 9'h02F, 9'h033, 9'h040, 9'h0FF, 9'h1FF};
 
     // Identity and reset values
     mark = errors;
@@ -53,7 +52,7 @@
       batch_add(1 + c, 1'b0, REG_HIST_CTRL, 32'h0, '1);
       batch_add(1 + c, 1'b0, REG_CAPTURE_CTRL, 32'h0, '1);
       batch_add(1 + c, 1'b0, REG_EDGE_CTRL, 32'h0, '1);
-      for (int m = 0; m < 7; m++) begin
+      for (int m = 0; m < COEFS; m++) begin
         batch_add(1 + c, 1'b0, REG_COEF_SHADOW + 9'(m), 32'h0, '1);
         batch_add(1 + c, 1'b0, REG_COEF_ACTIVE + 9'(m), 32'h0, '1);
       end
@@ -65,7 +64,7 @@
     mark = errors;
     for (int node = 0; node < NODES; node++) begin
       int count;
-      count = (node == 0) ? 6 : 13;
+      count = (node == 0) ? 6 : 9;
       for (int r = 0; r < count; r++) begin
         bit [8:0] address;
         address = (node == 0) ? top_regs[r] : chan_regs[r];
@@ -77,7 +76,7 @@
     batch_run("distinct value");
     for (int node = 0; node < NODES; node++) begin
       int count;
-      count = (node == 0) ? 6 : 13;
+      count = (node == 0) ? 6 : 9;
       for (int r = 0; r < count; r++) begin
         bit [8:0] address;
         bit [31:0] mask;
@@ -112,7 +111,7 @@
     end
     for (int node = 0; node < NODES; node++) begin
       int count;
-      count = (node == 0) ? 6 : 13;
+      count = (node == 0) ? 6 : 9;
       batch_add(node, 1'b0, REG_ID, (node == 0) ? TOP_ID : CHANNEL_ID, '1);
       if (node > 0) batch_add(node, 1'b0, REG_COEF_ACTIVE, 32'h0, '1);
       for (int r = 0; r < count; r++) begin
@@ -157,12 +156,12 @@
     ring_send(8, 1'b0, REG_ID, 32'h0);
     ring_send(0, 1'b0, REG_LOAD_PHASE, 32'h0);
     ring_send(4, 1'b0, REG_OFFSET, 32'h0);
-    ring_send(2, 1'b0, REG_COEF_SHADOW + 9'd6, 32'h0);
+    ring_send(2, 1'b0, REG_COEF_SHADOW + 9'd2, 32'h0);
     begin
       int nodes [4];
       bit [31:0] values [4];
       nodes = '{8, 0, 4, 2};
-      values = '{CHANNEL_ID, written[0][2] & 32'hFFFFFF, written[4][1] & 32'hFFFFFF, written[2][12] & 32'hFFFF};
+      values = '{CHANNEL_ID, written[0][2] & 32'hFFFFFF, written[4][1] & 32'hFFFFFF, written[2][8] & 32'hFFFF};
       for (int i = 0; i < 4; i++) begin
         ring_collect(packet, got);
         if (!got || packet.head[15:12] != 4'(nodes[i] - 9) || !packet.head[10] || {packet.high, packet.low} != values[i]) begin
@@ -266,8 +265,8 @@
   task automatic test_loop();
     int mark;
     real unit;
-    bit signed [15:0] start_coefs [7];
-    bit signed [15:0] new_coefs [7];
+    bit signed [15:0] start_coefs [COEFS];
+    bit signed [15:0] new_coefs [COEFS];
     bit [23:0] phase;
     bit [31:0] data;
     int lock_limit;
@@ -291,7 +290,7 @@
     lane_on = 8'hFF;
 
     // Lane 3 carries a slow clock with one rising edge a block, lane 6 a fast one with two
-    start_coefs = '{16'sd12000, -16'sd3000, 16'sd1500, 16'sd800, -16'sd400, 16'sd200, 16'sd100};
+    start_coefs = '{16'sd12000, -16'sd3000, 16'sd1500};
     set_coefs(2, start_coefs);
     set_lane(3);
     load_idle(24'h123456, 24'h400000);
@@ -304,9 +303,9 @@
 
     // Commit of a new coefficient set in mid-traffic
     mark = errors;
-    new_coefs = '{16'sd16384, 16'sd8192, -16'sd4096, 16'sd2048, 16'sd1024, -16'sd512, 16'sd256};
+    new_coefs = '{16'sd16384, 16'sd8192, -16'sd4096};
     write_coefs(4, new_coefs);
-    for (int m = 0; m < 7; m++) batch_add(5, 1'b0, REG_COEF_ACTIVE + 9'(m), 32'h0, '1);
+    for (int m = 0; m < COEFS; m++) batch_add(5, 1'b0, REG_COEF_ACTIVE + 9'(m), 32'h0, '1);
     batch_run("active coefficients before the commit");
     wait_core(100);
     model.alt_on[4] = 1'b1;
@@ -316,7 +315,7 @@
     ring_write(5, REG_COEF_COMMIT, 32'h1);
     wait_core(250);
     switch_end("loop: coefficient commit in mid-traffic");
-    for (int m = 0; m < 7; m++) batch_add(5, 1'b0, REG_COEF_ACTIVE + 9'(m), {16'h0, new_coefs[m]}, '1);
+    for (int m = 0; m < COEFS; m++) batch_add(5, 1'b0, REG_COEF_ACTIVE + 9'(m), {16'h0, new_coefs[m]}, '1);
     batch_run("active coefficients after the commit");
     summary(mark, "loop: shadow writes change nothing, the commit applies the whole set at one block");
 
@@ -571,8 +570,8 @@
   // Core reset in mid-traffic: refusals, restart, configuration kept in the ring
   task automatic test_reset_core();
     int mark;
-    bit signed [15:0] coefs_one [7];
-    bit signed [15:0] coefs_four [7];
+    bit signed [15:0] coefs_one [COEFS];
+    bit signed [15:0] coefs_four [COEFS];
     longint release_at;
     longint asserted_at;
     longint hits_before [128];
@@ -599,8 +598,8 @@
       if (c != 5) set_thresh(c, 150 + c, 100 + c);
       set_offset(c, 24'(c * 24'h1F0000 + 24'h000333));
     end
-    coefs_one = '{16'sd9000, 16'sd4000, -16'sd2000, 16'sd1000, 16'sd500, 16'sd250, -16'sd125};
-    coefs_four = '{-16'sd6000, 16'sd3000, 16'sd3000, 16'sd1500, 16'sd0, 16'sd700, 16'sd300};
+    coefs_one = '{16'sd9000, 16'sd4000, -16'sd2000};
+    coefs_four = '{-16'sd6000, 16'sd3000, 16'sd3000};
     set_coefs(1, coefs_one);
     set_coefs(4, coefs_four);
     set_lane(2);
@@ -688,7 +687,7 @@
 
     // State after the reset
     mark = errors;
-    for (int m = 0; m < 7; m++) batch_add(2, 1'b0, REG_COEF_ACTIVE + 9'(m), {16'h0, coefs_one[m]}, '1);
+    for (int m = 0; m < COEFS; m++) batch_add(2, 1'b0, REG_COEF_ACTIVE + 9'(m), {16'h0, coefs_one[m]}, '1);
     batch_add(2, 1'b0, REG_COEF_SHADOW, 32'h1111, '1);
     batch_add(0, 1'b0, REG_DELAY, 32'd40, '1);
     batch_add(7, 1'b0, REG_THRESH, {16'h0, 8'd90, 8'd130}, '1);
@@ -804,7 +803,7 @@
       batch_add(1 + c, 1'b0, REG_HIST_CTRL, 32'h0, '1);
       batch_add(1 + c, 1'b0, REG_CAPTURE_CTRL, 32'h0, '1);
       batch_add(1 + c, 1'b0, REG_EDGE_CTRL, 32'h0, '1);
-      for (int m = 0; m < 7; m++) batch_add(1 + c, 1'b0, REG_COEF_SHADOW + 9'(m), 32'h0, '1);
+      for (int m = 0; m < COEFS; m++) batch_add(1 + c, 1'b0, REG_COEF_SHADOW + 9'(m), 32'h0, '1);
     end
     batch_run("register after a ring reset");
     summary(mark, "reset_ring: every register of every node reads its reset value");
