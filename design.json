@@ -71,7 +71,18 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/workload.cfg.memh",
+      "tests/cases/workload.stim.memh",
+      "tests/cases/workload.exp0.memh",
+      "tests/cases/workload.exp1.memh",
+      "tests/cases/workload.len.memh",
+      "tests/cases/r1.cfg.memh",
+      "tests/cases/r1.stim.memh",
+      "tests/cases/r1.exp0.memh",
+      "tests/cases/r1.exp1.memh",
+      "tests/cases/r1.len.memh"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
