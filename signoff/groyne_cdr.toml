@@ -52,8 +52,10 @@ name = "rst_*"
 modes = ["func", "bist"]
 driver = "BUFx2_ASAP7_75t_R"
 
-# scan outputs outside shift: the tester's load
+# scan outputs outside shift: the last flop of each chain is on clk_ring, so the
+# ring's west-edge budget
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "bist"]
+output_ns = [0.0, 1.6]
 load_ff = 5

@@ -52,3 +52,9 @@ set_input_delay {*}$ring -max 1600 [get_ports {ring_in[*] ring_in_frame}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in[*] ring_in_frame}]
 set_output_delay {*}$ring -max 1600 [get_ports {ring_out[*] ring_out_frame bist_done bist_fail}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out[*] ring_out_frame bist_done bist_fail}]
+
+# scan outputs, west edge
+# Outside shift each scan output shows the last flop of its chain, a ring-domain
+# flop, so it gets the ring's budget like the other west-edge outputs.
+set_output_delay {*}$ring -max 1600 [get_ports {scan_out[*]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[*]}]
