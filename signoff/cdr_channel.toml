@@ -104,10 +104,11 @@ modes = ["func", "bist"]
 output_ns = [0.0, 0.15]
 load_ff = 5
 
+# scan outputs outside shift: ring-domain flops running to the top's west pins
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "bist"]
-output_ns = [0.0, 0.15]
+output_ns = [0.0, 2.0]
 load_ff = 5
 
 # scan shift: the tester's 4 ns plus up to 1 ns across the top
@@ -118,3 +119,37 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# sign-off of the inserted test logic
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement; scan_out is tied to 0 in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lock-up latches where a scan chain passes from clk_core to clk_ring flops"
+
+[[allow]]
+what = "constant_output"
+names = ["edge_out[0]", "edge_out[1]", "edge_out[16]", "edge_out[17]", "edge_out[32]", "edge_out[33]", "edge_out[48]", "edge_out[49]"]
+reason = "the two low bits of every slot of the edge word are spare and zero by definition"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_valid_reg", "u_regs.u_config.ack_q_reg", "u_regs.u_config.req_q_reg", "u_regs.u_fetch.ack_q_reg", "u_regs.u_fetch.active_q_reg", "u_regs.u_fetch.req_q_reg"]
+reason = "four-phase request and acknowledge of the configuration and fetch transfers, and the core's configured flag, each through a two-flop cdc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_sync_n"]
+to = ["u_regs.u_config.u_core_state.meta[*]_reg"]
+reason = "the core reset's state is synchronized into clk_ring for refusals and the resend"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_config.launch_config_q[*]_reg", "u_regs.u_config.launch_command_q[*]_reg", "u_regs.u_fetch.launch_addr_q[*]_reg", "u_regs.u_fetch.launch_wdata_q[*]_reg", "u_regs.u_fetch.launch_write_q_reg", "u_regs.u_fetch.result_rdata_q[*]_reg", "u_regs.u_fetch.result_refused_q_reg"]
+reason = "bundle registers held stable while the four-phase request is up; the receiving side samples them only after its synchronized request or acknowledge"

@@ -55,8 +55,14 @@ set_input_delay {*}$core -min 0 [get_ports rst_core_sync_n]
 
 # records to the top
 # Top registers right above the north edge take these: a short wire, a buffer and setup.
-set_output_delay {*}$core -max 150 [get_ports {edge_out[*] tie_rec[*] tie_rec_valid bist_err[*] scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {edge_out[*] tie_rec[*] tie_rec_valid bist_err[*] scan_out[*]}]
+set_output_delay {*}$core -max 150 [get_ports {edge_out[*] tie_rec[*] tie_rec_valid bist_err[*]}]
+set_output_delay {*}$core -min 0 [get_ports {edge_out[*] tie_rec[*] tie_rec_valid bist_err[*]}]
+
+# scan outputs
+# Outside shift each chain ends on a ring-domain flop, which runs to the top's
+# west pins: half a ring period, as for a ring hop.
+set_output_delay {*}$ring -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[*]}]
 
 # ring
 # A hop joins two copies of this block across a 10 um channel: each side gets half the period.
