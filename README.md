@@ -20,7 +20,7 @@ The design is **not signed off**. The partition has been routed to GDS and
 through a first full sign-off run, which passed placement, grid, routing, DRC,
 LVS, clocks, electrical checks and functional timing; the top is placed and in
 the clock-tree and routing steps. Every open item is listed with its figure in
-`signoff/pending`. The RTL is frozen at the commit that declares it below.
+`signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -48,8 +48,9 @@ The partition holds more cells than planned: the FIR correction alone is about
 
 ## RTL freeze
 
-The RTL is frozen at the commit whose message starts with "RTL freeze". After
-it, an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit f437c27 ("Set TAPS to 4"), the RTL of the routed
+partition and of the top's scan and clock-tree runs. After it, an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
