@@ -30,11 +30,15 @@ global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -congestion_
 estimate_parasitics -global_routing
 slack_line "global route"
 
-# repair on the routed estimate
+# repair on the routed estimate, functional, then hold under the shift constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_case_analysis [get_ports {scan_in[*]}]
+read_sdc $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+read_sdc $::env(SDC)
 global_connect
 detailed_placement
 check_placement

@@ -1,92 +1,206 @@
-# groyne_cdr: synthesis, partition abstract, floorplan, power grid and placement of the top
+# groyne_cdr: the top, from synthesis to the final layout
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
+.SECONDARY:
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
-TOP_THREADS ?= 6
+NUM_THREADS ?= 4
 
-ifndef SLOW_CELL_LIBS
 include flow/config.mk
-endif
 
 export FLOW_HOME PLATFORM_DIR
 export TMPDIR := /tmp
 
+# at most 8 threads
+TOP_THREADS := $(firstword $(filter $(NUM_THREADS),1 2 3 4 5 6 7 8) 8)
+
 TOP_BUILD := $(BUILD)/groyne_cdr
 TOP_RTL := rtl/cdr_pkg.sv $(filter-out rtl/cdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
-TOP_VIEWS := $(BUILD)/cdr_channel/views
+TOP_SDC := flow/sdc/groyne_cdr.func.sdc
+TOP_SHIFT_SDC := flow/sdc/groyne_cdr.shift.sdc
 
 # libraries for OpenROAD
-export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SITE TAP_CELL RC_TCL TRACKS_TCL
+export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SITE TAP_CELL RC_TCL TRACKS_TCL DONT_USE
 export SLOW_CELL_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS
 
-.PHONY: synth-groyne_cdr views-cdr_channel floorplan-groyne_cdr pdn-groyne_cdr place-groyne_cdr image-groyne_cdr
+# settings read by the stages
+TOP_SCAN_CHAINS := 2
+TOP_FIRST_CHAIN := 32
+TOP_CTS_BUFFER := BUFx12_ASAP7_75t_L
+# useful skew: the broadcast registers' clock lead, ps
+TOP_BROADCAST_LEAD := 100
+TOP_HOLD_MARGIN := 10
+TOP_MIN_ROUTING_LAYER := M2
+TOP_MAX_ROUTING_LAYER := M7
+TOP_ROUTING_ADJUSTMENT := 0.25
+TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+TOP_SETTINGS = $(foreach var,$(filter TOP_%,$(1)),$(patsubst TOP_%,%,$(var))='$($(var))')
+
+# Content stamps: a stage's stamp is rewritten only when the content of its inputs
+# or its settings change, so a stage never reruns for a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# a tool run with its log, whose tail shows on failure
+top_run = $(TOP_OPENROAD) $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+
+.PHONY: FORCE synth-groyne_cdr views-cdr_channel floorplan-groyne_cdr pdn-groyne_cdr place-groyne_cdr \
+  image-groyne_cdr scan-groyne_cdr cts-groyne_cdr route-groyne_cdr final-groyne_cdr
 
 # synthesis
 # The partition stays a black box with the ports of its RTL. flow/synth.tcl would merge the
 # per-partition register copies into one, so the top has a script of its own.
-$(TOP_BUILD)/synth/netlist.v: $(TOP_RTL) flow/top/synth.tcl flow/config.mk
-	mkdir -p $(@D)
-	DESIGN=groyne_cdr OUT_DIR=$(@D) RTL_FILES='$(TOP_RTL)' RTL_INCLUDE=rtl BLACKBOXES=cdr_channel \
+$(TOP_BUILD)/synth/inputs.md5: $(TOP_RTL) flow/top/synth.tcl flow/config.mk FORCE
+	$(call stamp,)
+
+$(TOP_BUILD)/synth/netlist.v: $(TOP_BUILD)/synth/inputs.md5
+	@echo "synthesis: groyne_cdr"
+	@DESIGN=groyne_cdr OUT_DIR=$(@D) RTL_FILES='$(TOP_RTL)' RTL_INCLUDE=rtl BLACKBOXES=cdr_channel \
 	CELL_LIBS='$(SLOW_CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' DFF_LIB='$(DFF_LIB)' DONT_USE='$(DONT_USE)' \
 	TIE_HI='$(TIE_HI)' TIE_LO='$(TIE_LO)' MIN_BUFFER='$(MIN_BUFFER)' CLOCK_PERIOD_PS=888 \
-	yosys -q -l $(@D)/synth.log -c flow/top/synth.tcl
+	yosys -q -l $(@D)/synth.log -c flow/top/synth.tcl > /dev/null 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/cells.txt
 
 synth-groyne_cdr: $(TOP_BUILD)/synth/netlist.v
 
-# partition abstract
-# The latest partition database serves: placed, else with its power grid.
-CHANNEL_DB ?= $(firstword $(wildcard $(BUILD)/cdr_channel/place/place.odb \
-  $(BUILD)/cdr_channel/place/global.odb $(BUILD)/cdr_channel/pdn/pdn.odb))
+# partition views
+# The partition flow writes its views from its final database into its own folder.
+# Until it has, the top writes interim views from the partition's newest database,
+# with its clock tree once there is one, into a folder of its own.
 CHANNEL_CORNERS := slow fast typical
+ifeq ($(shell grep -qs 'final/final.odb' $(BUILD)/cdr_channel/views/source.txt && echo final),final)
+TOP_VIEWS := $(BUILD)/cdr_channel/views
+else
+TOP_VIEWS := $(TOP_BUILD)/channel
+CHANNEL_DB ?= $(firstword $(wildcard $(BUILD)/cdr_channel/route/route.odb $(BUILD)/cdr_channel/cts/cts.odb \
+  $(BUILD)/cdr_channel/place/place.odb))
 
-$(TOP_VIEWS)/cdr_channel.lef: $(CHANNEL_DB) flow/top/abstract.tcl
-	@test -n "$(CHANNEL_DB)" || { echo "views: no cdr_channel database under $(BUILD)/cdr_channel" >&2; exit 1; }
-	mkdir -p $(@D)
-	CHANNEL_DB=$(CHANNEL_DB) LEF=$@ $(TOP_OPENROAD) -log $(@D)/lef.log flow/top/abstract.tcl > /dev/null
-	echo $(CHANNEL_DB) > $(@D)/source.txt
+$(TOP_VIEWS)/inputs.md5: $(CHANNEL_DB) flow/top/abstract.tcl flow/top/timing_view.tcl flow/sdc/cdr_channel.view.sdc FORCE
+	@test -n "$(CHANNEL_DB)" || { echo "views: no placed cdr_channel database under $(BUILD)/cdr_channel" >&2; exit 1; }
+	$(call stamp,'CHANNEL_DB=$(CHANNEL_DB)')
 
-$(TOP_VIEWS)/cdr_channel_%.lib: $(CHANNEL_DB) flow/top/timing_view.tcl flow/top/timing_view.sdc
-	@test -n "$(CHANNEL_DB)" || { echo "views: no cdr_channel database under $(BUILD)/cdr_channel" >&2; exit 1; }
-	mkdir -p $(@D)
-	CHANNEL_DB=$(CHANNEL_DB) CORNER=$* LIB=$@ $(TOP_OPENROAD) -log $(@D)/$*.log flow/top/timing_view.tcl > /dev/null
+$(TOP_VIEWS)/cdr_channel.lef: $(TOP_VIEWS)/inputs.md5
+	@echo "views: cdr_channel from $(CHANNEL_DB)"
+	@CHANNEL_DB=$(CHANNEL_DB) LEF=$@ $(call top_run,$(@D)/lef.log,flow/top/abstract.tcl)
+	@echo $(CHANNEL_DB) > $(@D)/source.txt
 
-views-cdr_channel: $(TOP_VIEWS)/cdr_channel.lef $(foreach corner,$(CHANNEL_CORNERS),$(TOP_VIEWS)/cdr_channel_$(corner).lib)
+$(TOP_VIEWS)/cdr_channel_%.lib: $(TOP_VIEWS)/inputs.md5
+	@CHANNEL_DB=$(CHANNEL_DB) CORNER=$* LIB=$@ SDC=flow/sdc/cdr_channel.view.sdc \
+	$(call top_run,$(@D)/$*.log,flow/top/timing_view.tcl)
+endif
+TOP_LEF := $(TOP_VIEWS)/cdr_channel.lef
+TOP_LIBS := $(foreach corner,slow fast,$(TOP_VIEWS)/cdr_channel_$(corner).lib)
+
+views-cdr_channel: $(TOP_LEF) $(foreach corner,$(CHANNEL_CORNERS),$(TOP_VIEWS)/cdr_channel_$(corner).lib)
 
 # floorplan
-$(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_BUILD)/synth/netlist.v $(TOP_VIEWS)/cdr_channel.lef flow/top/floorplan.tcl
-	mkdir -p $(@D)
-	NETLIST=$< CHANNEL_LEF=$(TOP_VIEWS)/cdr_channel.lef OUT_DIR=$(@D) \
-	$(TOP_OPENROAD) -log $(@D)/floorplan.log flow/top/floorplan.tcl > /dev/null
+$(TOP_BUILD)/floorplan/inputs.md5: $(TOP_BUILD)/synth/netlist.v $(TOP_LEF) flow/top/floorplan.tcl FORCE
+	$(call stamp,)
+
+$(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_BUILD)/floorplan/inputs.md5
+	@echo "floorplan: groyne_cdr"
+	@NETLIST=$(TOP_BUILD)/synth/netlist.v CHANNEL_LEF=$(TOP_LEF) OUT_DIR=$(@D) \
+	$(call top_run,$(@D)/floorplan.log,flow/top/floorplan.tcl)
+	@grep '^floorplan:' $(@D)/floorplan.log
 
 floorplan-groyne_cdr: $(TOP_BUILD)/floorplan/floorplan.odb
 
 # power grid
-$(TOP_BUILD)/pdn/pdn.odb: $(TOP_BUILD)/floorplan/floorplan.odb flow/top/pdn.tcl
-	mkdir -p $(@D)
-	INPUT_DB=$< OUT_DIR=$(@D) $(TOP_OPENROAD) -log $(@D)/pdn.log flow/top/pdn.tcl > /dev/null
+$(TOP_BUILD)/pdn/inputs.md5: $(TOP_BUILD)/floorplan/floorplan.odb flow/top/pdn.tcl FORCE
+	$(call stamp,)
+
+$(TOP_BUILD)/pdn/pdn.odb: $(TOP_BUILD)/pdn/inputs.md5
+	@echo "power grid: groyne_cdr"
+	@INPUT_DB=$(TOP_BUILD)/floorplan/floorplan.odb OUT_DIR=$(@D) $(call top_run,$(@D)/pdn.log,flow/top/pdn.tcl)
 
 pdn-groyne_cdr: $(TOP_BUILD)/pdn/pdn.odb
 
-# placement
-# functional mode at the slow corner
-TOP_SDC ?= flow/sdc/groyne_cdr.func.sdc
+# placement, functional mode at the slow corner
+$(TOP_BUILD)/place/inputs.md5: $(TOP_BUILD)/pdn/pdn.odb $(TOP_VIEWS)/cdr_channel_slow.lib $(TOP_SDC) flow/top/place.tcl FORCE
+	$(call stamp,)
 
-$(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/pdn/pdn.odb $(TOP_VIEWS)/cdr_channel_slow.lib $(TOP_SDC) flow/top/place.tcl
-	mkdir -p $(@D)
-	INPUT_DB=$< CHANNEL_LIB=$(TOP_VIEWS)/cdr_channel_slow.lib SDC=$(TOP_SDC) DONT_USE='$(DONT_USE)' OUT_DIR=$(@D) \
-	$(TOP_OPENROAD) -log $(@D)/place.log flow/top/place.tcl > /dev/null
+$(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/place/inputs.md5
+	@echo "placement: groyne_cdr"
+	@INPUT_DB=$(TOP_BUILD)/pdn/pdn.odb CHANNEL_LIB=$(TOP_VIEWS)/cdr_channel_slow.lib SDC=$(TOP_SDC) OUT_DIR=$(@D) \
+	$(call top_run,$(@D)/place.log,flow/top/place.tcl)
 	@cat $(@D)/summary.txt
 
 place-groyne_cdr: $(TOP_BUILD)/place/place.odb
 
-# picture
 $(TOP_BUILD)/place/place.png: $(TOP_BUILD)/place/place.odb flow/top/image.tcl
-	INPUT_DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -log $(@D)/image.log flow/top/image.tcl > /dev/null
+	@INPUT_DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(call top_run,$(@D)/image.log,flow/top/image.tcl)
 
 image-groyne_cdr: $(TOP_BUILD)/place/place.png
+
+# scan chains of the top's own flops
+$(TOP_BUILD)/scan/inputs.md5: $(TOP_BUILD)/place/place.odb flow/top/scan.tcl FORCE
+	$(call stamp,'$(call TOP_SETTINGS,TOP_SCAN_CHAINS TOP_FIRST_CHAIN)')
+
+$(TOP_BUILD)/scan/scan.odb: $(TOP_BUILD)/scan/inputs.md5
+	@echo "scan: groyne_cdr"
+	@INPUT_DB=$(TOP_BUILD)/place/place.odb OUT_DIR=$(@D) CHAINS=$(@D)/chains.txt \
+	$(call TOP_SETTINGS,TOP_SCAN_CHAINS TOP_FIRST_CHAIN) $(call top_run,$(@D)/scan.log,flow/top/scan.tcl)
+	@grep '^scan:' $(@D)/scan.log | tail -n 3
+
+scan-groyne_cdr: $(TOP_BUILD)/scan/scan.odb
+
+# clock tree and repair at both corners
+CTS_VARIABLES := TOP_CTS_BUFFER TOP_BROADCAST_LEAD TOP_HOLD_MARGIN TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER
+
+$(TOP_BUILD)/cts/inputs.md5: $(TOP_BUILD)/scan/scan.odb $(TOP_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/load.tcl \
+  flow/top/cts.tcl FORCE
+	$(call stamp,'$(call TOP_SETTINGS,$(CTS_VARIABLES))')
+
+$(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/cts/inputs.md5
+	@echo "clock tree: groyne_cdr"
+	@INPUT_DB=$(TOP_BUILD)/scan/scan.odb CHANNEL_LIBS='$(TOP_LIBS)' SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) OUT_DIR=$(@D) \
+	$(call TOP_SETTINGS,$(CTS_VARIABLES)) $(call top_run,$(@D)/cts.log,flow/top/cts.tcl)
+	@cat $(@D)/report.txt
+
+cts-groyne_cdr: $(TOP_BUILD)/cts/cts.odb
+
+# routing, antennas and fill
+ROUTE_VARIABLES := TOP_HOLD_MARGIN TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_ROUTING_ADJUSTMENT TOP_FILL_CELLS
+
+$(TOP_BUILD)/route/inputs.md5: $(TOP_BUILD)/cts/cts.odb $(TOP_LIBS) $(TOP_SDC) flow/top/load.tcl flow/top/route.tcl FORCE
+	$(call stamp,'$(call TOP_SETTINGS,$(ROUTE_VARIABLES))')
+
+$(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.md5
+	@echo "routing: groyne_cdr"
+	@INPUT_DB=$(TOP_BUILD)/cts/cts.odb CHANNEL_LIBS='$(TOP_LIBS)' SDC=$(TOP_SDC) OUT_DIR=$(@D) \
+	$(call TOP_SETTINGS,$(ROUTE_VARIABLES)) $(call top_run,$(@D)/route.log,flow/top/route.tcl)
+	@cat $(@D)/report.txt
+
+route-groyne_cdr: $(TOP_BUILD)/route/route.odb
+
+# final database, netlist, parasitics, layout and picture
+$(TOP_BUILD)/final/inputs.md5: $(TOP_BUILD)/route/route.odb $(TOP_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/load.tcl flow/top/finish.tcl FORCE
+	$(call stamp,'$(call TOP_SETTINGS,TOP_FILL_CELLS)')
+
+$(TOP_BUILD)/final/final.odb: $(TOP_BUILD)/final/inputs.md5
+	@echo "final: groyne_cdr"
+	@INPUT_DB=$(TOP_BUILD)/route/route.odb CHANNEL_LIBS='$(TOP_LIBS)' SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) OUT_DIR=$(@D) \
+	$(call TOP_SETTINGS,TOP_FILL_CELLS) $(call top_run,$(@D)/finish.log,flow/top/finish.tcl)
+	@cat $(@D)/report.txt
+
+# The partition's own GDS fills its abstract.
+CHANNEL_GDS := $(BUILD)/cdr_channel/final/final.gds
+
+$(TOP_BUILD)/final/final.gds: $(TOP_BUILD)/final/final.odb $(CHANNEL_GDS) flow/top/stream.py
+	@echo "layout: groyne_cdr"
+	@klayout -zz -r flow/top/stream.py -rd design=groyne_cdr -rd def_file=$(TOP_BUILD)/final/final.def -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(TOP_LEF)' \
+	  -rd gds_files='$(CELL_GDS)' -rd block_gds=$(CHANNEL_GDS) > $(@D)/stream.log 2>&1 || { tail -n 30 $(@D)/stream.log; exit 1; }
+	@tail -n 1 $(@D)/stream.log
+
+$(TOP_BUILD)/final/layout.png: $(TOP_BUILD)/final/final.odb flow/top/image.tcl
+	@INPUT_DB=$< IMAGE=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen $(call top_run,$(@D)/image.log,flow/top/image.tcl)
+
+final-groyne_cdr: $(TOP_BUILD)/final/final.gds $(TOP_BUILD)/final/layout.png

@@ -28,7 +28,7 @@ Diagnosis
 The first pass found three synchronizer pairs out of seven: the first stages'
 names carry escaped brackets in the database (``meta\[0\]_reg``), and the second
 stage lies behind the synchronous reset gate, not a buffer. The pairing now
-allows both. Each chain holds a quarter of the clk_core flops (1,192 or 1,193,
+allows both. Each chain held a quarter of the clk_core flops (1,192 or 1,193,
 sliced west to east and snaked south in 2.16 um bands), one DLLx1 lock-up latch
 on clk_core, and a quarter of the clk_ring flops (108 or 109), snaked back north
 to its scan_out pin. The first pass also showed that the scan script took four
@@ -39,3 +39,27 @@ The floorplan check fails on three edited copies of the placed DEF: the delay
 line moved into the core (``FAIL macros on the edges``), the last flop of chain 0
 renamed as a first stage (``FAIL scan ends``), and the lock-up latch of chain 0
 turned into a buffer (``FAIL scan clocks``), each with exit status 1.
+
+Chain order
+-----------
+
+The sign-off run on the routed block (run 14) then failed its crossings check
+on the chain ends::
+
+    fail unlisted/func: 219 crossings with no [[crossing]] entry: ...
+      ring_out[7]_reg (clk_ring) to scan_out[3] (clk_core) ...
+
+scan_out was timed against clk_core, and each chain ends on a clk_ring flop.
+A scratch build with the order turned round (clk_ring flops first, a lock-up
+latch on clk_ring, clk_core flops last) moved the failure to the other side,
+since the functional and BIST SDCs in the work tree had meanwhile been changed
+to time scan_out against clk_ring, with half a ring period, as the ring hop::
+
+    fail unlisted/func: ... bist_err[11]_reg (clk_core) to scan_out[0] (clk_ring) ...
+
+The chains therefore keep their first order, clk_core then clk_ring, which
+matches those SDCs, and the shift SDC now times scan_out against clk_ring as
+well. The scratch build also showed that a lock-up latch placed far from the
+other sinks of its clock pulls that clock's tree: clocked by clk_ring and put
+by the first clk_core flop, the four latches spread the clk_ring registers
+over 74 ps instead of 7 ps.

@@ -78,3 +78,31 @@ before repair were now at the inputs of the late histogram banks (-77.6 ps at
 u_hist3 wmask_in[0], total -19.4 ns) and on the chains' short QN to SI links
 (-30.3 ps in shift); clocking the macros early, as intended, should remove most
 of the first kind.
+
+Tap buffers by the macros
+-------------------------
+
+Tracing the delay line's tap showed where the time went: its tree buffer's
+output at 238.8 ps, the tap buffer's output at 272.6 ps, and 100 ps more on the
+69 um run from there to the macro's pins. The tap buffer now stands 3 um in
+front of the macro's clock pins, and of the six candidates nearest by arrival
+and distance each is connected in turn and the arrival at the macro measured;
+the closest to 50 ps ahead stays. On the netlist of commit c9f1a5d, in a
+scratch build::
+
+    clk_core, slow: insertion 330.1 ps, registers within 48.7 ps
+    clk_core, fast: insertion 185.6 ps, registers within 35.9 ps
+    clk_ring, slow: insertion 159.7 ps, registers within 7.5 ps
+    u_cap0.wide.u_ram.u_mem/clk: 265.9 ps, registers 330.1 ps, slow
+    u_dly.deep.u_ram.u_mem/rclk: 311.8 ps, registers 330.1 ps, slow
+    u_hist2.shallow.u_ram.u_mem/rclk: 304.7 ps, registers 330.1 ps, slow
+    [INFO RSZ-0032] Inserted 916 hold buffers.
+    [INFO RSZ-0032] Inserted 250 hold buffers.
+    slow: setup 36.3 ps, total 0.0 ps, hold 28.5 ps
+    fast: setup 244.5 ps, total 0.0 ps, hold 9.2 ps
+
+Every macro is now clocked ahead of the registers, by 18 to 64 ps, and hold
+repair needs half the buffers (1,166 against 2,336). The price is the
+registers' spread, 49 ps against 30, since the tree nets now run out to the tap
+buffers. That build had its chains turned round (run 11); the tree figures do
+not depend on it.

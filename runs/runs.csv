@@ -15,3 +15,17 @@ top-loop,groyne_cdr,8,synth,19226,,,,,,,2591
 top-loop,groyne_cdr,8,detailed placement,23451,-95.2,-5723.1,25.2,,,228267,2980
 top-loop,groyne_cdr,8,detailed placement,23528,1.5,0,25.2,,,228267,2990
 top-loop,groyne_cdr,8,detailed placement,23682,-0.3,-0.3,25.2,,,228267,3035
+10,cdr_channel,4,global placement,,,,,0.00,,19316,
+11,cdr_channel,4,detailed placement,34861,40.6,0,-11.4,,,19316,4991
+12,cdr_channel,4,clock tree,,4.1,0,5.9,,,19316,
+12,cdr_channel,4,clock tree,,-1.1,-1.1,7.3,,,19316,
+13,cdr_channel,4,global route,,1.7,0,9.1,0.00,,19316,
+13,cdr_channel,4,final,40692,16.8,0,5.4,0.00,0,19316,5424
+12,cdr_channel,4,clock tree,,36.3,0,9.2,,,19316,
+top-scan,groyne_cdr,4,synth,17586,,,,,,,2337
+top-scan,groyne_cdr,4,detailed placement,21662,-4.1,-4.1,43.7,,,222614,2726
+top-scan,groyne_cdr,4,scan,21665,,,,,,222614,2918
+top-cts,groyne_cdr,4,clock tree,,-69.0,-702.1,,,,222614,
+top-cts,groyne_cdr,4,clock tree,24753,-23.0,-93.7,4.9,,,222614,3327
+14,cdr_channel,4,global route,,5.5,0,3.6,0.00,,19316,
+14,cdr_channel,4,final,39397,55.0,0,5.0,0.00,0,19316,5328

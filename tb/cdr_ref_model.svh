@@ -46,6 +46,11 @@ class cdr_ref_model;
   // Edge words, by block modulo 256
   bit [63:0] word_h [8][256];
 
+  // Limits reached by the loop
+  int floor_hits;
+  int ceiling_hits;
+  int deviation_limits;
+
   // Expected top outputs, by edge modulo 64
   bit [511:0] exp_main [64];
   bit [511:0] exp_alt [64];
@@ -71,6 +76,9 @@ class cdr_ref_model;
     load_at = -1;
     lane_at = -1;
     lane_next = 0;
+    floor_hits = 0;
+    ceiling_hits = 0;
+    deviation_limits = 0;
     settle(0);
   endfunction
 
@@ -242,7 +250,7 @@ class cdr_ref_model;
       correction = (acc + 16384) >>> 15;
       off = alternate ? alt_offset[c] : offset[c];
       psi = 24'(longint'(phase_h[t & 255]) - correction + longint'(off));
-      word = word_h[c][(block + 11 - longint'(delay)) & 255];
+      word = word_h[c][(block + 11 - ((delay < 4) ? 4 : longint'(delay))) & 255];
       freq = freq_h[t & 255];
       for (int k = 0; k < 4; k++) begin
         if (word[16*k + 15]) begin
@@ -285,7 +293,9 @@ class cdr_ref_model;
 
     // NCO
     phase = longint'(phase_h[prev]) + 16 * longint'(freq_h[prev]) + prop_h[prev];
-    dev = sat24(16 * (longint'(freq_h[prev]) - longint'(fref)) + prop_h[prev]);
+    dev = 16 * (longint'(freq_h[prev]) - longint'(fref)) + prop_h[prev];
+    if (dev != sat24(dev)) deviation_limits++;
+    dev = sat24(dev);
 
     // Loop filter on the mean of block t-17
     freq = longint'(freq_h[prev]);
@@ -295,8 +305,14 @@ class cdr_ref_model;
       mean = mean_h[(t - 17) & 255];
       prop = -(mean >>> ((kp < 2) ? 2 : kp));
       freq = freq - (mean >>> ki);
-      if (freq < 0) freq = 0;
-      if (freq > 64'sd8388607) freq = 64'sd8388607;
+      if (freq < 0) begin
+        freq = 0;
+        floor_hits++;
+      end
+      if (freq > 64'sd8388607) begin
+        freq = 64'sd8388607;
+        ceiling_hits++;
+      end
     end
 
     // Phase detector on block t-14 of the lane gated at edge t-3

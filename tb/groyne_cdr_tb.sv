@@ -827,6 +827,27 @@ module groyne_cdr_tb;
     sync_model();
   endtask
 
+  // Core reset with the lanes idle; the ring keeps its registers and the model its configuration
+  task automatic core_reset_idle();
+    model_on = 1'b0;
+    check_on = 1'b0;
+    traffic = 1'b0;
+    wait_core(30);
+    #0.2;
+    rst_core_n = 1'b0;
+    wait_core(20);
+    #0.3;
+    rst_core_n = 1'b1;
+    for (int c = 0; c < 8; c++) begin
+      dropped_total[c] = 0;
+      edge_count[c] = 0;
+      clear_histogram_view(c);
+    end
+    wait_configured(9'h1FF);
+    wait_core(200);
+    sync_model();
+  endtask
+
   task automatic reset_both();
     bench_live = 1'b0;
     model_on = 1'b0;
@@ -965,6 +986,7 @@ module groyne_cdr_tb;
   task automatic run_case(string name);
     int handle;
     string base;
+    string parts [5];
     logic [63:0] writes [256];
     logic [31:0] length [1];
     int rows;
@@ -972,31 +994,41 @@ module groyne_cdr_tb;
     int mark;
     mark = errors;
     base = {"tests/cases/", name};
+    parts = '{".cfg.memh", ".stim.memh", ".exp0.memh", ".exp1.memh", ".len.memh"};
     foreach (writes[i]) writes[i] = '1;
     length[0] = '0;
-    handle = $fopen({base, ".stim.memh"}, "r");
-    if (handle == 0) begin
-      error($sformatf("case %s: missing stimulus file", name));
-      return;
+    foreach (parts[i]) begin
+      handle = $fopen({base, parts[i]}, "r");
+      if (handle == 0) begin
+        error($sformatf("case %s: missing file %s%s", name, base, parts[i]));
+        return;
+      end
+      $fclose(handle);
     end
-    $fclose(handle);
     $readmemh({base, ".len.memh"}, length);
     rows = int'(length[0]);
     if (rows <= 0 || rows > CASE_ROWS) begin
       error($sformatf("case %s: bad row count %0d", name, rows));
       return;
     end
+    // Sentinel rows show a file shorter or longer than the row count
     for (int r = 0; r < CASE_ROWS; r++) begin
-      stim[r] = 'x;
-      expect_zero[r] = 'x;
-      expect_one[r] = 'x;
+      stim[r] = {8'h00, {128{8'hA5}}};
+      expect_zero[r] = {1'b0, {64{8'h5A}}};
+      expect_one[r] = {1'b0, {64{8'h5A}}};
     end
     $readmemh({base, ".cfg.memh"}, writes);
     $readmemh({base, ".stim.memh"}, stim);
     $readmemh({base, ".exp0.memh"}, expect_zero);
     $readmemh({base, ".exp1.memh"}, expect_one);
-    if ($isunknown(stim[rows - 1]) || $isunknown(expect_zero[rows - 1]) || $isunknown(expect_one[rows - 1])) begin
+    if (stim[rows - 1] == {8'h00, {128{8'hA5}}} || expect_zero[rows - 1] == {1'b0, {64{8'h5A}}} ||
+        expect_one[rows - 1] == {1'b0, {64{8'h5A}}}) begin
       error($sformatf("case %s: data files shorter than %0d rows", name, rows));
+      return;
+    end
+    if (rows < CASE_ROWS && (stim[rows] != {8'h00, {128{8'hA5}}} || expect_zero[rows] != {1'b0, {64{8'h5A}}} ||
+        expect_one[rows] != {1'b0, {64{8'h5A}}})) begin
+      error($sformatf("case %s: data files longer than %0d rows", name, rows));
       return;
     end
 

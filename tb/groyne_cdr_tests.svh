@@ -207,6 +207,9 @@
     fetch_refused(0, 16'h1000, 1'b0, "partition address at the top");
     fetch_refused(0, 16'h7000, 1'b0, "unknown top address");
     fetch_refused(3, 16'h4000, 1'b1, "write to the dropped-edge count");
+    fetch_refused(3, 16'h4001, 1'b1, "write to the capture status");
+    fetch_refused(3, 16'h4002, 1'b1, "write to the edge-time pointer");
+    fetch_refused(3, 16'h4003, 1'b1, "write to the histogram state");
     fetch_refused(0, 16'h5008, 1'b1, "write to the golden signature");
     fetch_refused(3, 16'h1000 + 16'd200, 1'b0, "histogram bin while not frozen");
     fetch_refused(3, 16'h3000 + 16'd9, 1'b0, "edge-time entry while not frozen");
@@ -352,6 +355,24 @@
     fetch_expect(0, 16'h6001, {8'h0, model.freq_h[cyc & 255]}, "loop frequency");
     fetch_expect(0, 16'h6002, 32'(model.dev_h[cyc & 255]), "deviation");
     summary(mark, "loop: frequency and deviation read by fetch match the reference");
+
+    // Gains far too high: kp below 2 acts as 2, F and d reach their limits
+    mark = errors;
+    set_gain(1, 1);
+    wait_configured(9'h001);
+    model.floor_hits = 0;
+    model.ceiling_hits = 0;
+    model.deviation_limits = 0;
+    start_traffic();
+    wait_core(300);
+    quiet();
+    wait_core(100);
+    $display("frequency held at 0 %0d times, at 2^23 - 1 %0d times, deviation saturated %0d times",
+             model.floor_hits, model.ceiling_hits, model.deviation_limits);
+    if (model.floor_hits == 0 || model.ceiling_hits == 0 || model.deviation_limits == 0) error("the limits of F and d were not reached");
+    fetch_expect(0, 16'h6001, {8'h0, model.freq_h[cyc & 255]}, "loop frequency after the limits");
+    fetch_expect(0, 16'h6002, 32'(model.dev_h[cyc & 255]), "deviation after the limits");
+    summary(mark, "loop: with kp = 1 (acting as 2) and ki = 1, F and d held at their limits as the reference");
   endtask
 
   // Identical lanes, a delay change in mid-traffic, a data lane centred by its offset
@@ -395,7 +416,20 @@
     mismatches_shown = 0;
     check_on = 1'b1;
     wait_core(300);
-    summary(mark, "lanes: a DELAY change restarts every line at once, records resume after D words with D = 20");
+    check_on = 1'b0;
+    valid_fell = -1;
+    valid_rose = -1;
+    ring_write(0, REG_DELAY, 32'd3);
+    model.delay = 3;
+    wait_core(100);
+    $display("tie_valid low for %0d cycles after the change to D = 3", valid_rose - valid_fell);
+    if (valid_fell < 0 || valid_rose < valid_fell || valid_rose - valid_fell < 4 || valid_rose - valid_fell > 7) begin
+      error($sformatf("tie_valid low from edge %0d to %0d after a change to D = 3", valid_fell, valid_rose));
+    end
+    mismatches_shown = 0;
+    check_on = 1'b1;
+    wait_core(200);
+    summary(mark, "lanes: a DELAY change restarts every line at once, records resume after D words with D = 20 and D = 3 (acting as 4)");
     same_check = 1'b0;
 
     // Data lane half a UI off the clock, offset register set by two back-to-back writes
@@ -565,6 +599,19 @@
       end
     end
     summary(mark, "edges: a clear while frozen refuses fetches until its sweep ends, then bins read 0");
+
+    // Macro bypass in test_mode, then a core reset
+    mark = errors;
+    check_on = 1'b0;
+    test_mode = 1'b1;
+    start_traffic();
+    wait_core(150);
+    quiet();
+    test_mode = 1'b0;
+    core_reset_idle();
+    start_traffic();
+    wait_core(300);
+    summary(mark, "edges: records match the reference after test_mode and a core reset");
   endtask
 
   // Core reset in mid-traffic: refusals, restart, configuration kept in the ring
@@ -1058,6 +1105,10 @@
       fetch_expect(3, 16'h2000 + 16'd1020 + 16'(lane), capture_log[2][255][32*lane +: 32], "buffer 0 word 255 after re-arm");
     end
     capture_logging[2] = 1'b0;
+    ring_write(3, REG_CAPTURE_CTRL, 32'h5);
+    wait_configured(9'h008);
+    fetch_expect(3, 16'h4001, 32'h000A_0007, "capture status after release of buffer 1");
+    fetch_refused(3, 16'h2000 + 16'd1024, 1'b0, "read of released buffer 1");
     summary(mark, "buffers: release restarts capture in the released buffer, disarm keeps the fill, re-arm restarts at word 0");
 
     // Edge-time buffer freeze and readout

@@ -17,6 +17,9 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # The tester holds scan_en and test_mode high for the whole shift.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# It also holds both resets inactive: a 5 ns tester budget on a reset could not
+# meet the one-period bound of its crossing into the other clock's synchronizer.
+set_case_analysis 1 [get_ports {rst_core_sync_n rst_ring_sync_n}]
 
 # derates
 set_timing_derate -early 0.95
@@ -36,9 +39,10 @@ set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 
 set core_inputs [get_ports {smp_data[*] smp_valid bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bist_cmd[*] rst_core_sync_n scan_in[*]}]
-set core_outputs [get_ports {edge_out[*] tie_rec[*] tie_rec_valid bist_err[*] scan_out[*]}]
+set core_outputs [get_ports {edge_out[*] tie_rec[*] tie_rec_valid bist_err[*]}]
 set ring_inputs [get_ports {ring_in[*] ring_in_frame rst_ring_sync_n}]
-set ring_outputs [get_ports {ring_out[*] ring_out_frame}]
+# Each chain ends on a clk_ring flop.
+set ring_outputs [get_ports {ring_out[*] ring_out_frame scan_out[*]}]
 
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs

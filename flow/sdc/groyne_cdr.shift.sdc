@@ -7,11 +7,9 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # clock crossings
-# The synchronizers' crossings keep their functional bound; chains stay within one clock.
-set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# In shift the tester drives both clocks at 100 MHz in phase, and each chain passes from
+# clk_core to clk_ring through a lock-up latch: the clocks are timed together, since a
+# crossing bound would cut the 10 ns shift budget to 888.89 ps and skip the latches' hold.
 
 # test controls
 # The tester holds scan_en and test_mode high for the whole shift.

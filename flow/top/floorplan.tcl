@@ -52,11 +52,14 @@ set core_top [expr {$die_height - $core_margin}]
 set keepout_left [expr {$core_margin + floor(($die_width - $keepout - $core_margin) / 0.054) * 0.054}]
 set keepout_bottom [expr {$core_margin + floor(($die_height - $keepout - $core_margin) / 0.27) * 0.27}]
 
-# The core steps around the PLL keep-out, so that no row, tap or rail enters it.
+# The core steps around the PLL keep-out, so that no row, tap or rail enters it. Below
+# the keep-out the rows end one row short of it: a rail on its edge would be trimmed by
+# its obstruction and leave the last row's taps unpowered.
+set notch_bottom [expr {$keepout_bottom - 0.27}]
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_width 0 $die_width $die_height 0 $die_height] \
-  -core_area [list $core_margin $core_margin $core_right $core_margin $core_right $keepout_bottom \
-    $keepout_left $keepout_bottom $keepout_left $core_top $core_margin $core_top]
+  -core_area [list $core_margin $core_margin $core_right $core_margin $core_right $notch_bottom \
+    $keepout_left $notch_bottom $keepout_left $core_top $core_margin $core_top]
 source $::env(TRACKS_TCL)
 puts [format "floorplan: die %.3f x %.3f um, partitions %.2f x %.2f um at a %.3f um pitch" \
   $die_width $die_height $channel_width $channel_height $pitch]
@@ -86,8 +89,10 @@ foreach layer [$tech getLayers] {
 # rows and taps
 # Rows stop half a channel from each partition side, so the channels between
 # partitions hold no cells, and two rows above and below, so the strip and the
-# south band keep theirs.
-cut_rows -halo_width_x [expr {$channel_gap / 2.0 + 0.5}] -halo_width_y 0.54
+# south band keep theirs. Row pieces under 10 um, beside the partitions' corners and
+# in the west margin, are dropped: no M9 strap crosses them, and their rails would
+# stay unpowered.
+cut_rows -halo_width_x [expr {$channel_gap / 2.0 + 0.5}] -halo_width_y 0.54 -row_min_width 10.0
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
 
 # pins under and over each partition
@@ -134,22 +139,16 @@ place_pin -pin_name clk_core -layer M5 -location [list $clock_x $die_height] \
   -pin_size {0.048 0.192} -force_to_die_boundary
 
 # west pins
-# Ring, clock, resets, BIST status and test controls face the strip; the scan chains,
-# which enter the partitions' west bands, run below them.
+# Ring, clock, resets, BIST status, test controls and the scan chains all face the
+# strip, where the partitions' scan pins and the top's own flops lie.
 set strip_bottom [expr {$south_band + $channel_height}]
-set strip_range "$strip_bottom-[expr {$die_height - 2.0}]"
-set control_pins {}
-set scan_pins {}
+set west_pins {}
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[string match scan_in* $name] || [string match scan_out* $name]} {
-    lappend scan_pins $name
-  } elseif {[llength [$bterm getBPins]] == 0 && $name ni {VDD VSS}} {
-    lappend control_pins $name
+  if {[llength [$bterm getBPins]] == 0 && [$bterm getName] ni {VDD VSS}} {
+    lappend west_pins [$bterm getName]
   }
 }
-set_io_pin_constraint -pin_names $control_pins -region left:$strip_range
-set_io_pin_constraint -pin_names $scan_pins -region left:[expr {$south_band + 10.0}]-$strip_bottom
+set_io_pin_constraint -pin_names $west_pins -region left:$strip_bottom-[expr {$die_height - 2.0}]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 write_db $::env(OUT_DIR)/floorplan.odb

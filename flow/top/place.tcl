@@ -6,7 +6,7 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(SDC)
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
-set_routing_layers -signal M1-M7
+set_routing_layers -signal M2-M7
 
 # west group
 # The ring node's clk_ring registers, BIST status and the reset synchronizers sit in a grid

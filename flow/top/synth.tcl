@@ -26,13 +26,12 @@ hierarchy -check -top $design
 yosys proc
 
 # register copies
-# The broadcast, BIST command and reset trees end in one register copy per partition, each
-# placed beside its partition. Equal copies would be merged into one register that drives all
-# eight partitions across the die, so they are split into bits and kept. F has two copies too:
+# The reset tree ends in one register copy per partition, each placed beside its
+# partition. Equal copies would be merged into one register that drives all eight
+# partitions across the die, so they are split into bits and kept. F has two copies too:
 # one for the loop filter's own arithmetic, one for the detector, the broadcast and fetches.
 set kept 0
 foreach wire {
-  *bc_phase *bc_freq *bc_dev *bc_delay *bist_cmd
   rst_core_sync_n rst_ring_sync_n rst_n rst_ring_top_n
   *loop_freq *freq_state
 } {

@@ -1,4 +1,4 @@
-# Channel partition timing view at one corner
+# Channel partition timing view at one corner, for the top until the partition's own
 # Each corner is written in a session of its own: with several corners loaded,
 # every view takes the slow corner's clock-to-output.
 set corner $::env(CORNER)
@@ -7,9 +7,10 @@ foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(CHANNEL_DB)
-read_sdc flow/top/timing_view.sdc
+read_sdc $::env(SDC)
 
-# wire load from placement, when there is one
+# wire load from placement
+# The clock pins' latency comes from the partition's tree, timed on these estimates.
 source $::env(RC_TCL)
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -18,9 +19,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-if {$placed} {
-  estimate_parasitics -placement
+if {!$placed} {
+  error "timing view: $::env(CHANNEL_DB) is not placed"
 }
-puts "timing view: $corner corner, [expr {$placed ? {placed wires} : {no wires}}]"
+estimate_parasitics -placement
+puts "timing view: $corner corner from $::env(CHANNEL_DB)"
 
 write_timing_model -library_name cdr_channel_$corner -cell_name cdr_channel $::env(LIB)

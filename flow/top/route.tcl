@@ -1,0 +1,68 @@
+# Top routing, antennas and fill
+source flow/top/load.tcl
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+foreach pattern $::env(DONT_USE) {
+  set_dont_use [get_lib_cells */$pattern]
+}
+set block [ord::get_db_block]
+set report [open $::env(OUT_DIR)/report.txt w]
+
+proc slack_line {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $::report [format "%s, %s: setup %.1f ps, total %.1f ps, hold %.1f ps" $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  flush $::report
+}
+
+# global route
+# It stops on overflow, with the congestion report left for a look.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+slack_line "global route"
+
+# repair on the routed estimate
+# Incremental global routing during repair stopped with GRT-0229 (an edge usage of
+# 65535); the repaired placement is routed again from the start instead.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_connect
+detailed_placement
+check_placement
+global_route -congestion_report_file $::env(OUT_DIR)/congestion_repair.rpt -congestion_iterations 100
+estimate_parasitics -global_routing
+slack_line "global route, repaired"
+
+# detailed route
+detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -output_maze $::env(OUT_DIR)/maze.log -verbose 1
+
+# antennas
+# The ASAP7 technology LEF holds no antenna rule and the library no diode, so
+# there is nothing to repair; the check still runs on the routed wires.
+check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
+
+# fill
+# Plain fillers only: decaps added after routing can break spacing to wires.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set violations 0
+if {[file exists $::env(OUT_DIR)/drc.rpt]} {
+  set handle [open $::env(OUT_DIR)/drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts $report "router violations: $violations"
+close $report
+write_db $::env(OUT_DIR)/route.odb

@@ -1,0 +1,272 @@
+# Scan insertion on the placed top: the top's own flops on chains FIRST_CHAIN and up
+# No timing is read: the timer would follow each of the thousands of edits.
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count $::env(SCAN_CHAINS)
+set first_chain $::env(FIRST_CHAIN)
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  if {[$bterm getNet] eq "NULL"} {
+    $bterm connect [odb::dbNet_create $::block [string map {[ _ ] {}} $name]]
+  }
+  return [$bterm getNet]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
+    [$inst findITerm $pin] connect $net
+  }
+  return $net
+}
+
+proc new_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set clock_nets [dict create [port_net clk_core] clk_core [port_net clk_ring] clk_ring]
+set scan_enable [port_net scan_en]
+
+# scan twins
+# SDFH has no set or reset and only a QN output, like the DFFHQN it replaces; the
+# new instance takes the old name so that the registers keep the RTL's names.
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regsub {^DFFHQN(x\d+)} [$master getName] {SDFH\1} twin_name]} continue
+  set twin [$db findMaster $twin_name]
+  if {$twin eq "NULL"} {
+    error "scan: no $twin_name for [$inst getName]"
+  }
+  set name [$inst getName]
+  set location [$inst getLocation]
+  set orientation [$inst getOrient]
+  set nets {}
+  foreach pin {D CLK QN} {
+    lappend nets [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  $inst setOrient $orientation
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  foreach pin {D CLK QN} net $nets {
+    if {$net ne "NULL"} {
+      [$inst findITerm $pin] connect $net
+    }
+  }
+  [$inst findITerm SE] connect $scan_enable
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {![dict exists $clock_nets $clock_net]} {
+    error "scan: $name is clocked by [$clock_net getName], not by a clock port"
+  }
+  lappend flops $inst
+}
+set flop_count [llength $flops]
+puts "scan: $flop_count flops swapped for their scan twins"
+
+# synchronizer pairs
+# A first stage stays right ahead of its second stage, so no chain ends on it and
+# its output feeds nothing new. The second stage may lie behind a reset gate.
+proc next_flop {inst} {
+  set net [[$inst findITerm QN] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        return $load
+      }
+      set output [$load findITerm Y]
+      if {$output ne "NULL" && ![string match SDFH* $master]} {
+        set next [$output getNet]
+      }
+    }
+    set net $next
+  }
+  return NULL
+}
+
+set paired [dict create]
+set units {}
+foreach inst $flops {
+  if {![regexp {\.meta(\\?\[\d+\\?\])?_reg$} [$inst getName]]} continue
+  set second [next_flop $inst]
+  if {$second eq "NULL"} {
+    error "scan: no second stage after [$inst getName]"
+  }
+  dict set paired [$inst getName] 1
+  dict set paired [$second getName] 1
+  lappend units [list $inst $second]
+  puts "scan: [$inst getName] -> [$second getName]"
+}
+puts "scan: [llength $units] synchronizer stages kept in pairs"
+foreach inst $flops {
+  if {![dict exists $paired [$inst getName]]} {
+    lappend units [list $inst]
+  }
+}
+
+# chains by location
+# The strip runs the length of the die with the scan ports at its west end. Each
+# clock's units are cut by height into one band a chain, and each band into a lower
+# and an upper half: a chain runs east through one half of its clk_core band and back
+# west through the other, crosses one lock-up latch, and ends in its half of the
+# clk_ring flops, which sit at the west pins. Within a half the flops are taken in
+# 4.32 um columns, up one column and down the next.
+proc by_height {entries parts} {
+  set sorted [lsort -integer -index 1 $entries]
+  set total 0
+  foreach entry $sorted {
+    incr total [llength [lindex $entry 2]]
+  }
+  set slices {}
+  for {set part 0} {$part < $parts} {incr part} {
+    lappend slices {}
+  }
+  set part 0
+  set count 0
+  foreach entry $sorted {
+    set size [llength [lindex $entry 2]]
+    if {$count + $size / 2.0 > ($part + 1) * double($total) / $parts && $part < $parts - 1} {
+      incr part
+    }
+    lset slices $part [concat [lindex $slices $part] [list $entry]]
+    incr count $size
+  }
+  return $slices
+}
+
+set column [expr {round(4.32 * $dbu)}]
+proc columns {entries eastward} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry x y unit
+    set index [expr {$x / $::column}]
+    lappend keyed [list [expr {$eastward ? $index : -$index}] $y $unit]
+  }
+  set order {}
+  set turn 0
+  foreach index [lsort -unique -integer [lmap entry $keyed {lindex $entry 0}]] {
+    set members [lsort -integer -index 1 [lsearch -all -inline -index 0 $keyed $index]]
+    if {$turn % 2} {
+      set members [lreverse $members]
+    }
+    foreach member $members {
+      lappend order {*}[lindex $member 2]
+    }
+    incr turn
+  }
+  return $order
+}
+
+foreach clock {clk_core clk_ring} {
+  set keyed {}
+  foreach unit $units {
+    set inst [lindex $unit 0]
+    if {[dict get $clock_nets [[$inst findITerm CLK] getNet]] ne $clock} continue
+    lassign [$inst getLocation] x y
+    lappend keyed [list $x $y $unit]
+  }
+  set bands($clock) [by_height $keyed $chain_count]
+}
+
+# The cells that held a scan output low go once the chain drives it.
+proc prune {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set input [$inst findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+set clock_core [port_net clk_core]
+file mkdir [file dirname $::env(CHAINS)]
+set listing [open $::env(CHAINS) w]
+puts $listing "# chain position instance clock"
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port_index [expr {$first_chain + $chain}]
+  lassign [by_height [lindex $bands(clk_core) $chain] 2] lower upper
+  set core [concat [columns $lower 1] [columns $upper 0]]
+  set ring [columns [lindex $bands(clk_ring) $chain] 1]
+
+  # scan input buffer
+  set port [[$block findBTerm "scan_in\[$port_index\]"] getBBox]
+  set source [port_net "scan_in\[$port_index\]"]
+  set buffer [new_cell BUFx2_ASAP7_75t_L "scan_in${port_index}_buffer" [expr {[$port xMax] + 2 * $column}] [$port yMin]]
+  [$buffer findITerm A] connect $source
+  set previous [odb::dbNet_create $block "scan_in${port_index}_buffered"]
+  [$buffer findITerm Y] connect $previous
+
+  set position 0
+  foreach inst [concat $core $ring] {
+    if {$position == [llength $core] && [llength $core] && [llength $ring]} {
+      # Shift crosses into clk_ring: the latch holds the last clk_core bit for half a period.
+      lassign [$inst getLocation] x y
+      set latch [new_cell DLLx1_ASAP7_75t_L "scan_lockup$port_index" $x $y]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect $clock_core
+      set previous [odb::dbNet_create $block "scan_lockup${port_index}_q"]
+      [$latch findITerm Q] connect $previous
+    }
+    [$inst findITerm SI] connect $previous
+    set previous [pin_net $inst QN]
+    puts $listing "$chain $position [string map {\\ {}} [$inst getName]] [dict get $clock_nets [[$inst findITerm CLK] getNet]]"
+    incr position
+  }
+  lappend lengths $position
+
+  # scan output
+  # The buffer that drives the port from its tie cell becomes its output buffer, fed
+  # by the chain's last flop.
+  set target [port_net "scan_out\[$port_index\]"]
+  set driver "NULL"
+  foreach iterm [$target getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "scan: scan_out\[$port_index\] is not driven by a tie buffer"
+  }
+  set held [[$driver findITerm A] getNet]
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $previous
+  prune $held
+  set port [[$block findBTerm "scan_out\[$port_index\]"] getBBox]
+  $driver setLocation [expr {[$port xMax] + 2 * $column}] [$port yMin]
+}
+close $listing
+puts "scan: chain lengths $lengths"
+
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$shortest == 0 || $longest > 1.1 * $shortest} {
+  error "scan: chains out of balance: $lengths"
+}
+if {[tcl::mathop::+ {*}$lengths] != $flop_count} {
+  error "scan: [tcl::mathop::+ {*}$lengths] flops on chains, $flop_count in the block"
+}
+
+# legalisation
+# The scan twins are wider than the flops they replace.
+global_connect
+detailed_placement
+check_placement
+write_db $::env(OUT_DIR)/scan.odb
