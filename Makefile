@@ -191,12 +191,33 @@ $(foreach design,$(DESIGNS),$(eval final-$(design): $(BUILD)/$(design)/final/fin
 # top level
 # The top has a flow of its own: its synthesis keeps the register copies that feed
 # each partition, which a flat run of flow/synth.tcl would merge into one.
-TOP_TARGETS := synth-groyne_cdr floorplan-groyne_cdr pdn-groyne_cdr place-groyne_cdr
+TOP_TARGETS := synth-groyne_cdr floorplan-groyne_cdr pdn-groyne_cdr place-groyne_cdr \
+  scan-groyne_cdr cts-groyne_cdr route-groyne_cdr final-groyne_cdr
 .PHONY: $(TOP_TARGETS)
 $(TOP_TARGETS):
 	env -u SLOW_CELL_LIBS $(MAKE) -f flow/top.mk $@ BUILD=$(BUILD)
 
+# the top's routing needs the routed partition and its views
+final-groyne_cdr: final-cdr_channel
+
 ci-place: check-cdr_channel
+
+# project checks beside the sign-off tool
+include flow/checks.mk
+
+# every level to GDS, then sign-off and the project's own checks; a failing step
+# stops nothing after it, and the target fails at the end
+.PHONY: signoff
+signoff: final-cdr_channel final-groyne_cdr
+	@status=0; \
+	for level in cdr_channel groyne_cdr; do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	for check in chains scan-shift flat-timing targets; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	python3 scripts/xcheck.py || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(foreach design,$(DESIGNS),$(BUILD)/$(design)) $(BUILD)/groyne_cdr

@@ -6,8 +6,8 @@ Run
 
 ``make -f flow/top.mk cts-groyne_cdr`` on the scan database, with the partition views
 written from the routed partition (``build/cdr_channel/views``). Their clock pins carry
-the partition's own tree as ``max_clock_tree_path``: 252.1 ps for clk_core and 189.7 ps
-for clk_ring at SS (175 and 118 ps as ``min_clock_tree_path``).
+the partition's own tree as ``max_clock_tree_path``: 252.1 ps for clk_core and 109.9 ps
+for clk_ring at SS (174.9 and 95.7 ps as ``min_clock_tree_path``).
 
 The tree builder alone
 ----------------------

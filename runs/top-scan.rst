@@ -100,3 +100,17 @@ The partition's shift constraints have the same fault. On its clock tree databas
      888.9  888.9   max_delay
     -5000.0 -4111.1   output external delay
     wns slow -4.814423526511291e-9
+
+On the top's clock tree database (run 3 of ``runs/top-cts.rst``, placement
+parasitics, both corners) the shift constraints now give::
+
+    SHIFT slow setup 814.7 hold 16.3
+    SHIFT fast setup 851.9 hold 4.9
+    scan_out[32] (output)                6926.9 1793.3 5133.6 (MET)
+
+The worst shift setup is now the asynchronous resets' 888.89 ps bound into their
+synchronizers; the chain into ``scan_out[32]`` has 5.1 ns to spare.
+
+Chain 0 ends on ``rst_ring_sync_n[7]_reg`` over partition 7, 900 um from its port: the
+clk_ring half of each chain runs west to east, while the chain should end at the west
+pins. It costs a buffered wire across the strip, not timing.

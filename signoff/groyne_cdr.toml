@@ -1,4 +1,4 @@
-include = "signoff/groyne_cdr.limits.toml"
+include = ["signoff/groyne_cdr.limits.toml", "signoff/groyne_cdr.power.toml"]
 design = "design.json"
 patience = 4
 

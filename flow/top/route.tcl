@@ -44,7 +44,10 @@ estimate_parasitics -global_routing
 slack_line "global route, repaired"
 
 # detailed route
-detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -output_maze $::env(OUT_DIR)/maze.log -verbose 1
+# The markers go out after every iteration, and the router stops after 20: stuck at 84
+# markers on M3, its stubborn-tiles passes grew to 22 GB.
+detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -output_maze $::env(OUT_DIR)/maze.log -verbose 1 \
+  -drc_report_iter_step 1 -droute_end_iter 20
 
 # antennas
 # The ASAP7 technology LEF holds no antenna rule and the library no diode, so
