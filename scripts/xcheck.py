@@ -33,7 +33,9 @@ def main():
 
     # elaborate to plain Verilog
     liberty = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lib" / "NLDM"
-    macros = [liberty / f"{name}.lib" for name in design["macros"]]
+    # a hardened block among the macros is elaborated from its RTL
+    modules = {pathlib.Path(name).stem for name in design["files"]}
+    macros = [liberty / f"{name}.lib" for name in design["macros"] if name not in modules]
     elaborated = build / "elaborated.v"
     script = build / "elaborate.ys"
     script.write_text(
