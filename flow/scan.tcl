@@ -232,3 +232,4 @@ if {[tcl::mathop::+ {*}$lengths] != $flop_count} {
 
 global_connect
 write_db $::env(OUT_DIR)/scan.odb
+write_def $::env(OUT_DIR)/scan.def

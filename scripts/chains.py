@@ -13,6 +13,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 LEVELS = {"cdr_channel": 4, "groyne_cdr": 2}
 COPIES = {"cdr_channel": 8, "groyne_cdr": 1}
+PARTITION = "cdr_channel"
 BALANCE = 1.10
 CLOCKS = {"clk_core", "clk_ring"}
 # newest first: the chains must stand in the database that is read
@@ -43,7 +44,7 @@ def read_chains(path):
 
 
 def synchronizer_paths(top):
-    """Hierarchical paths of every cdc_sync instance under a module, from the RTL."""
+    """Hierarchical paths of every cdc_sync instance under a module, from the RTL, partitions left out."""
     sources = {}
     for path in sorted((ROOT / "rtl").glob("*.sv")):
         text = re.sub(r"//[^\n]*|/\*.*?\*/", "", path.read_text(), flags=re.DOTALL)
@@ -62,7 +63,7 @@ def synchronizer_paths(top):
             path = f"{prefix}{label}"
             if child == "cdc_sync":
                 found.append(path)
-            else:
+            elif child != PARTITION:
                 pending.append((child, path + "."))
     return found
 
@@ -95,16 +96,18 @@ def trace_links(design, database, chains, out):
                                      "REQUEST": str(request), "REPORT": str(report)})
     if result.returncode or not report.is_file():
         raise RuntimeError(f"{design}: chain trace failed, see {log}")
-    links, outputs = {}, {}
+    links, outputs, inputs = {}, {}, {}
     for number, line in enumerate(report.read_text().splitlines(), 1):
         words = line.split()
         if len(words) >= 3 and words[0] == "link" and words[1].isdigit():
             links.setdefault(int(words[1]), []).append(words[2:])
-        elif len(words) == 3 and words[0] == "output" and words[1].isdigit():
-            outputs[int(words[1])] = words[2]
+        elif len(words) == 4 and words[0] == "output" and words[1].isdigit():
+            outputs[int(words[1])] = (words[2], words[3])
+        elif len(words) == 4 and words[0] == "input":
+            inputs[(words[1], words[2])] = words[3]
         else:
             raise RuntimeError(f"{report}:{number}: unparsed line: {line!r}")
-    return links, outputs
+    return links, outputs, inputs
 
 
 def main():
@@ -151,16 +154,32 @@ def main():
                  f"{design}: {len(stages)} synchronizer first stages on the chains from {len(paths)} cdc_sync instances"
                  + ("" if covered == set(paths) else
                     "; none found for " + " ".join(sorted(set(paths) - covered)[:4])))
-            links, outputs = trace_links(design, database, chains, out)
+            links, outputs, inputs = trace_links(design, database, chains, out)
+
+            # The partitions' chains take the low scan ports, four to a partition, and the top's own come after.
+            offset = 0
+            if design != PARTITION:
+                offset = LEVELS[PARTITION] * COPIES[PARTITION]
+                for port in range(offset):
+                    copy, chain = divmod(port, LEVELS[PARTITION])
+                    instance = f"u_chan{copy}"
+                    source = inputs.get((instance, f"scan_in[{chain}]"), "none")
+                    driver = " ".join(outputs.get(port, ("none", "none")))
+                    item(source == f"scan_in[{port}]" and driver == f"{instance} scan_out[{chain}]",
+                         f"{design} port {port}: scan_in[{port}] to {instance}/scan_in[{chain}] (traced from {source}), "
+                         f"scan_out[{port}] from {instance}/scan_out[{chain}] (traced from {driver.replace(' ', '/')})")
+
+            # chain ends
             for chain, members in sorted(chains.items()):
                 last = members[-1][0]
-                traced = outputs.get(chain, "none")
+                port = offset + chain
+                traced = outputs.get(port, ("none", "none"))[0]
                 problems = []
                 if first_stage.match(last):
                     problems.append(f"ends on the first stage {last}")
                 if traced != last:
-                    problems.append(f"scan_out[{chain}] driven by {traced}, not by {last}")
-                item(not problems, f"{design} chain {chain}: ends on {last}" + ("; " + "; ".join(problems) if problems else ""))
+                    problems.append(f"scan_out[{port}] driven by {traced}, not by {last}")
+                item(not problems, f"{design} chain {chain}: ends on {last} at scan_out[{port}]" + ("; " + "; ".join(problems) if problems else ""))
 
             # lock-up latch at every change of clock
             for chain, members in sorted(chains.items()):

@@ -15,6 +15,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 LEVELS = {"cdr_channel": 4, "groyne_cdr": 2}
 PARTITION_CHAINS = 4
 PARTITIONS = 8
+STUB_FLOPS = 1
+STUB_INVERTS = False
 # newest first: the chains must stand in the database that is read
 STAGES = ["final/final.odb", "route/route.odb", "cts/cts.odb", "place/place.odb", "scan/scan.odb"]
 PHYSICAL_CELLS = "TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L"
@@ -23,8 +25,8 @@ MARGIN = 200
 TIMEOUT = 1800
 
 
-def read_lengths(path):
-    lengths = {}
+def read_chains(path):
+    chains = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
@@ -32,12 +34,13 @@ def read_lengths(path):
         if len(words) != 4 or not words[0].isdigit() or not words[1].isdigit():
             raise RuntimeError(f"{path}:{number}: unparsed line: {line!r}")
         chain, position = int(words[0]), int(words[1])
-        if position != lengths.get(chain, 0):
+        members = chains.setdefault(chain, [])
+        if position != len(members):
             raise RuntimeError(f"{path}:{number}: position {position} out of order")
-        lengths[chain] = position + 1
-    if not lengths:
+        members.append(words[2])
+    if not chains:
         raise RuntimeError(f"{path}: no chains")
-    return lengths
+    return chains
 
 
 def netlist_for(build, design, chains_file, out):
@@ -96,6 +99,10 @@ def models(netlist, design, out):
     for cell in sorted(used):
         if cell in rvt:
             continue
+        if cell in PHYSICAL_CELLS.split():
+            wrappers.append(f"module {cell} ();")
+            wrappers.append("endmodule")
+            continue
         if cell in macros:
             extra.append(macros[cell])
             continue
@@ -107,6 +114,7 @@ def models(netlist, design, out):
             missing.append(cell)
             continue
         names = [name for name, _ in rvt[twin]]
+        rvt[cell] = rvt[twin]
         wrappers.append(f"module {cell} ({', '.join(names)});")
         for name, direction in rvt[twin]:
             wrappers.append(f"  {direction} {name};")
@@ -116,10 +124,24 @@ def models(netlist, design, out):
         raise RuntimeError(f"{design}: no model for {' '.join(missing[:8])}")
     twins = out / f"{design}.twins.v"
     twins.write_text("\n".join(wrappers) + "\n")
-    return files + extra + [twins]
+    return files + extra + [twins], rvt
 
 
-def simulate(design, netlist, lengths, chain_count, out):
+def inversions(netlist, chains, ports):
+    """Number of flops on each chain that shift out through QN, from the cells the netlist places."""
+    cells = {}
+    for cell, name in re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|\w+)\s*\(", netlist.read_text(), re.MULTILINE):
+        cells[name.lstrip("\\")] = cell
+    counts = {}
+    for chain, members in chains.items():
+        unknown = [instance for instance in members if instance not in cells or cells[instance] not in ports]
+        if unknown:
+            raise RuntimeError(f"{netlist}: chain {chain} flop {unknown[0]} not placed or not modelled")
+        counts[chain] = sum(("QN", "output") in ports[cells[instance]] for instance in members)
+    return counts
+
+
+def simulate(design, netlist, lengths, chain_count, sources, out):
     """Shift a marked random pattern through all chains at once; return the pattern and the traced outputs."""
     cycles = max(lengths.values()) + MARGIN
     generator = random.Random(design)
@@ -135,7 +157,6 @@ def simulate(design, netlist, lengths, chain_count, out):
     binary = out / f"{design}.vvp"
     binary.unlink(missing_ok=True)
 
-    sources = models(netlist, design, out)
     bench = ROOT / "tests" / "scan" / "scan_shift_tb.v"
     command = ["iverilog", "-g2012", "-o", str(binary), "-s", "scan_shift_tb",
                f"-DDUT={design}", f"-DCHAINS={chain_count}", f"-DCYCLES={cycles}",
@@ -193,22 +214,27 @@ def main():
             chains_file = arguments.build / design / "scan" / "chains.txt"
             if not chains_file.is_file():
                 raise RuntimeError(f"no chain list {chains_file}")
-            own = read_lengths(chains_file)
+            own = read_chains(chains_file)
             if sorted(own) != list(range(LEVELS[design])):
                 raise RuntimeError(f"{chains_file}: chains {sorted(own)}, expected {LEVELS[design]}")
-
-            # the top's ports carry the partitions' chains first, through one stand-in flop each
-            if design == "groyne_cdr":
-                lengths = {chain: 1 for chain in range(PARTITIONS * PARTITION_CHAINS)}
-                lengths.update({PARTITIONS * PARTITION_CHAINS + chain: length for chain, length in own.items()})
-            else:
-                lengths = own
             netlist = netlist_for(arguments.build, design, chains_file, out)
-            patterns, outputs = simulate(design, netlist, lengths, len(lengths), out)
+            sources, ports = models(netlist, design, out)
+            inverting = inversions(netlist, own, ports)
+
+            # The top's ports carry the partitions' chains first, each through the stub's one upright flop.
+            lengths, flipped = {}, {}
+            if design == "groyne_cdr":
+                for chain in range(PARTITIONS * PARTITION_CHAINS):
+                    lengths[chain], flipped[chain] = STUB_FLOPS, STUB_INVERTS
+            offset = len(lengths)
+            for chain, members in own.items():
+                lengths[offset + chain] = len(members)
+                flipped[offset + chain] = inverting[chain] % 2 == 1
+            patterns, outputs = simulate(design, netlist, lengths, len(lengths), sources, out)
 
             for chain, length in sorted(lengths.items()):
                 found = measure(patterns[chain], outputs[chain])
-                expected_inversion = length % 2 == 1
+                expected_inversion = flipped[chain]
                 if found is None:
                     item(False, f"{design} chain {chain}: pattern lost ({length} flops listed; "
                                 f"first cycles out {outputs[chain][:24]})")
@@ -218,7 +244,7 @@ def main():
                 item(passed, f"{design} chain {chain}: {delay} shifts for {length} flops listed, pattern "
                              + ("inverted" if inverted else "upright")
                              + ("" if inverted == expected_inversion else
-                                f", expected {'inverted' if expected_inversion else 'upright'} for {length} QN flops"))
+                                f", expected {'inverted' if expected_inversion else 'upright'}"))
         except (OSError, RuntimeError, ValueError, subprocess.TimeoutExpired) as error:
             item(False, f"{design}: {error}")
 

@@ -21,15 +21,15 @@ proc driver_of {net} {
       }
     }
     if {$driver eq "NULL"} {
-      return [list NULL $net]
+      return [list NULL $net none]
     }
     set inst [$driver getInst]
     if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      return [list $inst $net]
+      return [list $inst $net [[$driver getMTerm] getName]]
     }
     set net [[$inst findITerm A] getNet]
   }
-  return [list NULL NULL]
+  return [list NULL NULL none]
 }
 
 proc clock_root {inst} {
@@ -68,7 +68,24 @@ close $handle
 # scan outputs
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
-  lassign [driver_of [$bterm getNet]] last net
-  puts $report "output $chain [expr {$last eq "NULL" ? "none" : [string map {\\ {}} [$last getName]]}]"
+  lassign [driver_of [$bterm getNet]] last net pin
+  puts $report "output $chain [expr {$last eq "NULL" ? "none" : [string map {\\ {}} [$last getName]]}] $pin"
+}
+
+# scan inputs of partition blocks
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^scan_in\[\d+\]$} $pin]} continue
+    lassign [driver_of [$iterm getNet]] source net
+    set port none
+    if {$source eq "NULL" && $net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        set port [$bterm getName]
+      }
+    }
+    puts $report "input [$inst getName] $pin $port"
+  }
 }
 close $report
