@@ -118,9 +118,12 @@ phase broadcast within 12 cycles and BIST in about 10,240 cycles.
      - high
      - Port budgets count from the mean clock arrival at the port registers,
        and the integration notes give that arrival for the neighbours' clocks.
-       The TIE registers are tapped from the trunk ahead of the partition trees.
-     - ``signoff`` timing and clocks checks after the clock tree (not run
-       yet).
+       The TIE registers stay at the mean arrival rather than ahead of it,
+       since sign-off holds port registers within 5% of the period of the
+       mean; the trunk feeds them directly.
+     - Top clock-tree run (run top-cts): ``tie_data`` meets its 445 ps with
+       121.5 ps to spare at SS. ``signoff`` timing at the top is not run
+       yet.
    * - S3
      - The histogram read port and the capture buffers' single ports are never
        free for a ring readout while the datapath runs.
