@@ -16,17 +16,21 @@ The routed channel partition (run 13): capture buffers at the south, histogram
 banks at the north, the delay line and the edge-time buffer between them on the
 two side edges.
 
-The design is **not signed off**. The partition has been routed to GDS and
-through a first full sign-off run, which passed placement, grid, routing, DRC,
-LVS, clocks, electrical checks and functional timing; the top is placed and in
-the clock-tree and routing steps. Every open item is listed with its figure in
-`signoff/pending`. The RTL is frozen (see below).
+The design is **not signed off**. The partition is routed to GDS (core
+99.36 x 194.40 um, 52.6% utilization) and has had a full sign-off run, which
+passed placement, grid, routing, DRC, LVS, clocks, electrical checks, coverage,
+structure, crossings, equivalence and functional timing at every corner; it
+misses its IR-drop share and shift-mode timing, among others. The top is built
+through scan and its clock tree, but its detailed routing stalled on M3 shorts
+under the supply via stacks, so it has no GDS and no sign-off run yet. Every
+open item is listed with its figure in `signoff/pending`. The RTL is frozen (see
+below).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, clk_core 888.89 ps at SS, 5% OCV, 27 ps | no negative slack | partition +16.8 ps (func and bist, extracted) | signoff, run 14 |
+| Setup, clk_core 888.89 ps at SS, 5% OCV, 27 ps | no negative slack | partition +16.8 ps (func and bist, extracted); top -69.0 ps at global route (open) | signoff, run 14; run top-route |
 | Hold at FF, 8 ps | no negative slack | partition +5.4 ps (func) | signoff, run 14 |
 | Placed setup slack of the top at SS | no worse than -44 ps | -4.1 ps | run top-scan |
 | Throughput | 1 block and 4 edges a channel a cycle | 1.0 and 4.0 | bench run workload |
@@ -35,13 +39,15 @@ the clock-tree and routing steps. Every open item is listed with its figure in
 | Partition cells | about 26,000 (TAPS 4 to 12) | 35,615 synthesized, 34,967 placed with TAPS 4 | runs 01, 06 |
 | Top cells | about 14,500 | 17,586 synthesized, 21,662 placed | run top-scan |
 | Partition outline | rectangle, at most 2:1, 53% | 99.36 x 194.40 um core (1.96:1), 52.6% | run 13 |
-| Channels between partitions | at most 12 um | 10.37 um | run top-floorplan |
-| SLVT share | at most 25% | partition 9.4%, top 7.5% | scripts/targets.py |
-| Scan chains | 4 a partition, 2 at the top, within 10% | partition 1,300 to 1,302 flops a chain | run 11 |
+| Channels between partitions | at most 12 um | 10.37 um | scripts/targets.py |
+| Keep-out | 55 x 55 um at the northeast corner, every layer | free of cells, rows, pins, supply and wires | scripts/targets.py |
+| SLVT share | at most 25% | partition 9.1% routed, top 10.0% after the tree | scripts/targets.py |
+| Scan chains | 4 a partition, 2 at the top, within 10% | 34 chains of 1,300 to 1,314 flops (ratio 1.011) | runs 11, top-scan; scripts/chains.py |
 | Static IR drop | 0.5% in the partition, 2.5% at the top | partition 1.23% (open) | signoff, run 14 |
 | Coverage | 90% of lines and branches | 99.5% lines, 97.6% branches | signoff, run 14 |
 | Mutants | 26 of 30, and 14 of 20 in control | 23 of 30 (open), 20 of 20 | signoff mutants |
 | Partition DRC and LVS | clean | clean | signoff, run 14 |
+| Partition power | | 70.9 mW on the workload (55.4 mW of it macros) | signoff, run 14 |
 
 The partition holds more cells than planned: the FIR correction alone is about
 2,000 cells a tap, and four taps are the fewest the specification allows.
@@ -78,12 +84,17 @@ and does not contain.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of design and bench at both levels, model tests, partition synthesis and global placement, early sign-off of both levels and the floorplan check |
+| `bash .ci/run` | the test command (about 30 minutes): model tests, sign-off of lock, design, bench and mutants at both levels, the four-state check, partition synthesis, global placement and scan, top synthesis, early sign-off of both levels, and the floorplan and chain checks |
 | `make place-cdr_channel` | the partition through detailed placement |
 | `make place-groyne_cdr` | the top through detailed placement |
+| `make final-cdr_channel`, `make final-groyne_cdr` | each level to GDS, with the partition's LEF and Liberty views for the top |
+| `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks |
+| `make chains scan-shift flat-timing targets` | the project's own checks: chain balance and structure over both levels, a scan shift simulation through every chain, flat timing across both levels, and the targets that `signoff` does not measure |
 | `python3 -m pytest tests` | the reference model's tests |
 | `python3 scripts/xcheck.py` | the four-state reset check in Icarus |
 | `python3 model/make_cases.py` | regenerates the vector cases |
 
 Every stage writes its database under `build/LEVEL/STAGE/` and reruns only when
-the content of its inputs changes.
+the content of its inputs changes. `signoff/groyne_cdr.power.toml` is the bump
+feed model that `flow/top/pdn.tcl` writes to `build/groyne_cdr/pdn/`, committed
+so that the sign-off configuration reads without a build.
