@@ -12,39 +12,39 @@ class cdr_ref_model;
   int unsigned delay;
   bit [23:0] load_phase;
   bit [23:0] load_freq;
-  bit [7:0] thr_rise [8];
-  bit [7:0] thr_fall [8];
+  bit [7:0] thresh_rise [8];
+  bit [7:0] thresh_fall [8];
   bit [23:0] offset [8];
   bit signed [15:0] coef [8][COEFS];
 
   // Second channel configuration for switch searches
-  bit alt_on [8];
-  bit [23:0] alt_offset [8];
-  bit signed [15:0] alt_coef [8][COEFS];
+  bit next_on [8];
+  bit [23:0] next_offset [8];
+  bit signed [15:0] next_coef [8][COEFS];
 
   // Loop events at a given edge
-  longint load_at;
-  longint lane_at;
+  longint load_edge;
+  longint lane_edge;
   int unsigned lane_next;
 
   // Channel input state
-  bit hyst [8];
-  bit kept_ok [8];
+  bit hysteresis [8];
+  bit kept_valid [8];
   bit [7:0] kept [8];
-  int unsigned dropped_now [8];
+  int unsigned dropped_last [8];
 
   // Loop history, by edge modulo 256
-  bit [23:0] phase_h [256];
-  bit [23:0] freq_h [256];
-  longint prop_h [256];
-  longint dev_h [256];
+  bit [23:0] phase_at [256];
+  bit [23:0] freq_at [256];
+  longint prop_at [256];
+  longint deviation_at [256];
   bit [23:0] fref;
-  longint mean_h [256];
-  bit mean_ok [256];
-  bit [2:0] lane_h [256];
+  longint mean_at [256];
+  bit mean_valid [256];
+  bit [2:0] lane_gate [256];
 
   // Edge words, by block modulo 256
-  bit [63:0] word_h [8][256];
+  bit [63:0] word_at [8][256];
 
   // Limits reached by the loop
   int floor_hits;
@@ -52,8 +52,8 @@ class cdr_ref_model;
   int deviation_limits;
 
   // Expected top outputs, by edge modulo 64
-  bit [511:0] exp_main [64];
-  bit [511:0] exp_alt [64];
+  bit [511:0] expected [64];
+  bit [511:0] expected_next [64];
 
   function new();
     lane = 0;
@@ -63,18 +63,18 @@ class cdr_ref_model;
     load_phase = '0;
     load_freq = 24'h400000;
     for (int c = 0; c < 8; c++) begin
-      thr_rise[c] = 8'd144;
-      thr_fall[c] = 8'd112;
+      thresh_rise[c] = 8'd144;
+      thresh_fall[c] = 8'd112;
       offset[c] = '0;
-      alt_on[c] = 1'b0;
-      alt_offset[c] = '0;
+      next_on[c] = 1'b0;
+      next_offset[c] = '0;
       for (int m = 0; m < COEFS; m++) begin
         coef[c][m] = '0;
-        alt_coef[c][m] = '0;
+        next_coef[c][m] = '0;
       end
     end
-    load_at = -1;
-    lane_at = -1;
+    load_edge = -1;
+    lane_edge = -1;
     lane_next = 0;
     floor_hits = 0;
     ceiling_hits = 0;
@@ -85,30 +85,30 @@ class cdr_ref_model;
   // Idle state after a load with no edges since and invalid blocks on every lane
   function void settle(longint t0);
     for (int i = 0; i < 256; i++) begin
-      phase_h[i] = load_phase;
-      freq_h[i] = load_freq;
-      prop_h[i] = 0;
-      dev_h[i] = 0;
-      mean_h[i] = 0;
-      mean_ok[i] = 1'b0;
-      lane_h[i] = 3'(lane);
+      phase_at[i] = load_phase;
+      freq_at[i] = load_freq;
+      prop_at[i] = 0;
+      deviation_at[i] = 0;
+      mean_at[i] = 0;
+      mean_valid[i] = 1'b0;
+      lane_gate[i] = 3'(lane);
       for (int c = 0; c < 8; c++) begin
-        word_h[c][i] = '0;
+        word_at[c][i] = '0;
       end
     end
     fref = load_freq;
     for (int c = 0; c < 8; c++) begin
-      hyst[c] = 1'b0;
-      kept_ok[c] = 1'b0;
+      hysteresis[c] = 1'b0;
+      kept_valid[c] = 1'b0;
       kept[c] = '0;
-      dropped_now[c] = 0;
+      dropped_last[c] = 0;
     end
     for (int i = 0; i < 64; i++) begin
-      exp_main[i] = '0;
-      exp_alt[i] = '0;
+      expected[i] = '0;
+      expected_next[i] = '0;
     end
-    load_at = -1;
-    lane_at = -1;
+    load_edge = -1;
+    lane_edge = -1;
   endfunction
 
   function cdr_ref_model clone();
@@ -120,31 +120,31 @@ class cdr_ref_model;
     twin.delay = delay;
     twin.load_phase = load_phase;
     twin.load_freq = load_freq;
-    twin.thr_rise = thr_rise;
-    twin.thr_fall = thr_fall;
+    twin.thresh_rise = thresh_rise;
+    twin.thresh_fall = thresh_fall;
     twin.offset = offset;
     twin.coef = coef;
-    twin.alt_on = alt_on;
-    twin.alt_offset = alt_offset;
-    twin.alt_coef = alt_coef;
-    twin.load_at = load_at;
-    twin.lane_at = lane_at;
+    twin.next_on = next_on;
+    twin.next_offset = next_offset;
+    twin.next_coef = next_coef;
+    twin.load_edge = load_edge;
+    twin.lane_edge = lane_edge;
     twin.lane_next = lane_next;
-    twin.hyst = hyst;
-    twin.kept_ok = kept_ok;
+    twin.hysteresis = hysteresis;
+    twin.kept_valid = kept_valid;
     twin.kept = kept;
-    twin.dropped_now = dropped_now;
-    twin.phase_h = phase_h;
-    twin.freq_h = freq_h;
-    twin.prop_h = prop_h;
-    twin.dev_h = dev_h;
+    twin.dropped_last = dropped_last;
+    twin.phase_at = phase_at;
+    twin.freq_at = freq_at;
+    twin.prop_at = prop_at;
+    twin.deviation_at = deviation_at;
     twin.fref = fref;
-    twin.mean_h = mean_h;
-    twin.mean_ok = mean_ok;
-    twin.lane_h = lane_h;
-    twin.word_h = word_h;
-    twin.exp_main = exp_main;
-    twin.exp_alt = exp_alt;
+    twin.mean_at = mean_at;
+    twin.mean_valid = mean_valid;
+    twin.lane_gate = lane_gate;
+    twin.word_at = word_at;
+    twin.expected = expected;
+    twin.expected_next = expected_next;
     return twin;
   endfunction
 
@@ -160,20 +160,20 @@ class cdr_ref_model;
 
   // Threshold events, hysteresis, crossings and interpolation of one block
   function bit [63:0] edge_word(int c, bit [127:0] block, bit valid);
-    int thr_hi;
-    int thr_lo;
+    int thresh_high;
+    int thresh_low;
     int slot;
     int drop;
     bit state;
     bit [63:0] word;
     if (!valid) begin
-      kept_ok[c] = 1'b0;
-      dropped_now[c] = 0;
+      kept_valid[c] = 1'b0;
+      dropped_last[c] = 0;
       return '0;
     end
-    thr_hi = (thr_rise[c] == 0) ? 1 : int'(thr_rise[c]);
-    thr_lo = (int'(thr_fall[c]) < thr_hi - 1) ? int'(thr_fall[c]) : thr_hi - 1;
-    state = hyst[c];
+    thresh_high = (thresh_rise[c] == 0) ? 1 : int'(thresh_rise[c]);
+    thresh_low = (int'(thresh_fall[c]) < thresh_high - 1) ? int'(thresh_fall[c]) : thresh_high - 1;
+    state = hysteresis[c];
     slot = 0;
     drop = 0;
     word = '0;
@@ -183,31 +183,31 @@ class cdr_ref_model;
       int event_kind;
       bit crossing;
       bit rising;
-      int numer;
-      int denom;
+      int numerator;
+      int denominator;
       sample = int'(block[8*i +: 8]);
       earlier = (i == 0) ? int'(kept[c]) : int'(block[8*(i-1) +: 8]);
-      event_kind = (sample >= thr_hi) ? 2 : (sample <= thr_lo) ? 1 : 0;
+      event_kind = (sample >= thresh_high) ? 2 : (sample <= thresh_low) ? 1 : 0;
       crossing = 1'b0;
       rising = 1'b0;
-      numer = 0;
-      denom = 1;
-      if (i > 0 || kept_ok[c]) begin
+      numerator = 0;
+      denominator = 1;
+      if (i > 0 || kept_valid[c]) begin
         if (!state && event_kind == 2) begin
           crossing = 1'b1;
           rising = 1'b1;
-          numer = thr_hi - earlier;
-          denom = sample - earlier;
+          numerator = thresh_high - earlier;
+          denominator = sample - earlier;
         end
         if (state && event_kind == 1) begin
           crossing = 1'b1;
-          numer = earlier - thr_lo;
-          denom = earlier - sample;
+          numerator = earlier - thresh_low;
+          denominator = earlier - sample;
         end
       end
       if (crossing) begin
         int fraction;
-        fraction = (256 * numer) / denom;
+        fraction = (256 * numerator) / denominator;
         if (fraction > 255) fraction = 255;
         if (slot < 4) begin
           word[16*slot +: 16] = {1'b1, rising, 4'(i), 8'(fraction), 2'b00};
@@ -219,15 +219,15 @@ class cdr_ref_model;
       if (event_kind == 2) state = 1'b1;
       if (event_kind == 1) state = 1'b0;
     end
-    hyst[c] = state;
+    hysteresis[c] = state;
     kept[c] = block[127:120];
-    kept_ok[c] = 1'b1;
-    dropped_now[c] = drop;
+    kept_valid[c] = 1'b1;
+    dropped_last[c] = drop;
     return word;
   endfunction
 
   // Records of phase block t-13 under one configuration, seen at edge t+11
-  function bit [511:0] records(longint t, bit use_alt);
+  function bit [511:0] records(longint t, bit use_next);
     bit [511:0] result;
     longint block;
     block = t - 13;
@@ -239,19 +239,19 @@ class cdr_ref_model;
       bit [23:0] off;
       bit [63:0] word;
       bit [23:0] freq;
-      bit alternate;
-      alternate = use_alt && alt_on[c];
+      bit switched;
+      switched = use_next && next_on[c];
       acc = 0;
       for (int m = 0; m < COEFS; m++) begin
         longint g;
-        g = alternate ? longint'(alt_coef[c][m]) : longint'(coef[c][m]);
-        acc += g * dev_h[(t - m) & 255];
+        g = switched ? longint'(next_coef[c][m]) : longint'(coef[c][m]);
+        acc += g * deviation_at[(t - m) & 255];
       end
       correction = (acc + 16384) >>> 15;
-      off = alternate ? alt_offset[c] : offset[c];
-      psi = 24'(longint'(phase_h[t & 255]) - correction + longint'(off));
-      word = word_h[c][(block + 11 - ((delay < 4) ? 4 : longint'(delay))) & 255];
-      freq = freq_h[t & 255];
+      off = switched ? next_offset[c] : offset[c];
+      psi = 24'(longint'(phase_at[t & 255]) - correction + longint'(off));
+      word = word_at[c][(block + 11 - ((delay < 4) ? 4 : longint'(delay))) & 255];
+      freq = freq_at[t & 255];
       for (int k = 0; k < 4; k++) begin
         if (word[16*k + 15]) begin
           longint pos;
@@ -267,10 +267,10 @@ class cdr_ref_model;
 
   // One clk_core edge: block t enters, the loop advances, records are predicted
   function void step(longint t, bit [1023:0] data, bit [7:0] valid);
-    int unsigned now;
-    int unsigned prev;
+    int unsigned current;
+    int unsigned previous;
     longint phase;
-    longint dev;
+    longint deviation;
     longint freq;
     longint prop;
     longint sum;
@@ -278,31 +278,31 @@ class cdr_ref_model;
     bit [63:0] gated;
     longint ratio [5];
     ratio = '{0, 65536, 32768, 21845, 16384};
-    now = int'(t & 255);
-    prev = int'((t - 1) & 255);
+    current = int'(t & 255);
+    previous = int'((t - 1) & 255);
 
     for (int c = 0; c < 8; c++) begin
-      word_h[c][now] = edge_word(c, data[128*c +: 128], valid[c]);
+      word_at[c][current] = edge_word(c, data[128*c +: 128], valid[c]);
     end
 
-    if (lane_at >= 0 && t >= lane_at) begin
+    if (lane_edge >= 0 && t >= lane_edge) begin
       lane = lane_next;
-      lane_at = -1;
+      lane_edge = -1;
     end
-    lane_h[now] = 3'(lane);
+    lane_gate[current] = 3'(lane);
 
     // NCO
-    phase = longint'(phase_h[prev]) + 16 * longint'(freq_h[prev]) + prop_h[prev];
-    dev = 16 * (longint'(freq_h[prev]) - longint'(fref)) + prop_h[prev];
-    if (dev != sat24(dev)) deviation_limits++;
-    dev = sat24(dev);
+    phase = longint'(phase_at[previous]) + 16 * longint'(freq_at[previous]) + prop_at[previous];
+    deviation = 16 * (longint'(freq_at[previous]) - longint'(fref)) + prop_at[previous];
+    if (deviation != sat24(deviation)) deviation_limits++;
+    deviation = sat24(deviation);
 
     // Loop filter on the mean of block t-17
-    freq = longint'(freq_h[prev]);
+    freq = longint'(freq_at[previous]);
     prop = 0;
-    if (mean_ok[(t - 17) & 255]) begin
+    if (mean_valid[(t - 17) & 255]) begin
       longint mean;
-      mean = mean_h[(t - 17) & 255];
+      mean = mean_at[(t - 17) & 255];
       prop = -(mean >>> ((kp < 2) ? 2 : kp));
       freq = freq - (mean >>> ki);
       if (freq < 0) begin
@@ -316,45 +316,45 @@ class cdr_ref_model;
     end
 
     // Phase detector on block t-14 of the lane gated at edge t-3
-    gated = word_h[lane_h[(t - 3) & 255]][(t - 14) & 255];
+    gated = word_at[lane_gate[(t - 3) & 255]][(t - 14) & 255];
     sum = 0;
     count = 0;
     for (int k = 0; k < 4; k++) begin
       if (gated[16*k + 15] && gated[16*k + 14]) begin
         longint pos;
         pos = longint'(gated[16*k + 2 +: 12]);
-        sum += signed24(24'(longint'(phase_h[prev]) + ((pos * longint'(freq_h[prev]) + 128) >>> 8)));
+        sum += signed24(24'(longint'(phase_at[previous]) + ((pos * longint'(freq_at[previous]) + 128) >>> 8)));
         count++;
       end
     end
-    mean_ok[(t - 14) & 255] = (count > 0);
-    mean_h[(t - 14) & 255] = (sum * ratio[count] + 32768) >>> 16;
+    mean_valid[(t - 14) & 255] = (count > 0);
+    mean_at[(t - 14) & 255] = (sum * ratio[count] + 32768) >>> 16;
 
     // NCO load empties the phase detector
-    if (t == load_at) begin
+    if (t == load_edge) begin
       phase = longint'(load_phase);
-      dev = 0;
+      deviation = 0;
       fref = load_freq;
       freq = longint'(load_freq);
       prop = 0;
       for (int back = 14; back <= 17; back++) begin
-        mean_ok[(t - back) & 255] = 1'b0;
+        mean_valid[(t - back) & 255] = 1'b0;
       end
-      load_at = -1;
+      load_edge = -1;
     end
 
-    phase_h[now] = 24'(phase);
-    freq_h[now] = 24'(freq);
-    prop_h[now] = prop;
-    dev_h[now] = dev;
+    phase_at[current] = 24'(phase);
+    freq_at[current] = 24'(freq);
+    prop_at[current] = prop;
+    deviation_at[current] = deviation;
 
-    exp_main[(t + 11) & 63] = records(t, 1'b0);
-    exp_alt[(t + 11) & 63] = records(t, 1'b1);
+    expected[(t + 11) & 63] = records(t, 1'b0);
+    expected_next[(t + 11) & 63] = records(t, 1'b1);
   endfunction
 
   // Edge word of block t for one channel
   function bit [63:0] word_of(int c, longint t);
-    return word_h[c][t & 255];
+    return word_at[c][t & 255];
   endfunction
 
 endclass
@@ -412,7 +412,7 @@ class lane_wave;
   function bit [7:0] sample(longint n, int i);
     real tau;
     longint j;
-    real tj;
+    real edge_at;
     real x;
     real value;
     bit earlier;
@@ -422,10 +422,10 @@ class lane_wave;
     if (kind == 3) return 8'(mix(seed, 32'(n * 16 + i)));
     tau = real'(n * 16 + i);
     j = longint'($floor((tau - phase) / ui + 0.5));
-    tj = edge_time(j);
+    edge_at = edge_time(j);
     earlier = level(j - 1);
     after = level(j);
-    x = (tau - tj) / slew + 0.5;
+    x = (tau - edge_at) / slew + 0.5;
     if (x < 0.0) x = 0.0;
     if (x > 1.0) x = 1.0;
     if (earlier == after) x = after ? 1.0 : 0.0;
@@ -447,5 +447,24 @@ class lane_wave;
     end
     return result;
   endfunction
+
+endclass
+
+// One piece of ring work and its result
+class ring_request;
+
+  int kind;
+  int node;
+  bit write;
+  bit [8:0] address;
+  bit [15:0] core_address;
+  bit [31:0] data;
+  string text;
+  bit [31:0] result;
+  bit ack;
+  bit refused;
+  int outcome;
+  bit [31:0] results [8];
+  int outcomes [8];
 
 endclass

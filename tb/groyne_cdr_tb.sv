@@ -34,6 +34,10 @@ module groyne_cdr_tb;
   localparam bit [31:0] TOP_ID = 32'h47430100;
   localparam bit [31:0] CHANNEL_ID = 32'h43480104;
 
+  // Loop events searched for
+  localparam int LOAD_EVENT = 0;
+  localparam int LANE_EVENT = 1;
+
   // Fetch outcomes
   localparam int DONE = 0;
   localparam int REFUSED = 1;
@@ -102,11 +106,11 @@ module groyne_cdr_tb;
   // Run bookkeeping
   string test_name;
   int errors;
-  longint cyc;
+  longint core_edge;
 
   function void error(string text);
     errors++;
-    if (errors <= 25) $display("error: %s (edge %0d, %0t)", text, cyc, $time);
+    if (errors <= 25) $display("error: %s (edge %0d, %0t)", text, core_edge, $time);
     if (errors == 60) begin
       $display("BENCH FAIL: too many errors");
       $finish;
@@ -133,7 +137,7 @@ module groyne_cdr_tb;
     $finish;
   end
 
-  always @(posedge clk_core) cyc <= cyc + 1;
+  always @(posedge clk_core) core_edge <= core_edge + 1;
 
   task automatic wait_core(int count);
     repeat (count) @(negedge clk_core);
@@ -204,8 +208,8 @@ module groyne_cdr_tb;
     return packet.head[15:12] == 4'(hop - 9) && packet.head[11] == write && packet.head[8:0] == address;
   endfunction
 
-  task automatic ring_access(input int node, input bit write, input bit [8:0] address, input bit [31:0] data,
-                             output bit [31:0] result, output bit ack, output bit refused);
+  task automatic access_now(input int node, input bit write, input bit [8:0] address, input bit [31:0] data,
+                            output bit [31:0] result, output bit ack, output bit refused);
     packet_t packet;
     bit got;
     ring_send(node, write, address, data);
@@ -218,6 +222,39 @@ module groyne_cdr_tb;
     end else if (!header_matches(packet, node, write, address)) begin
       error($sformatf("ring header %h for node %0d address %h write %0d", packet.head, node, address, write));
     end
+  endtask
+
+  // Ring work is done by one server process, so its code exists once; callers post a request and wait
+  localparam int SERVE_ACCESS = 0;
+  localparam int SERVE_FETCH = 1;
+  localparam int SERVE_FETCH_ALL = 2;
+  localparam int SERVE_BATCH = 3;
+
+  ring_request pending [$];
+  longint requests_made;
+  longint requests_served;
+
+  task automatic ring_call(ring_request request);
+    longint ticket;
+    ticket = requests_made;
+    requests_made++;
+    pending.push_back(request);
+    wait (requests_served > ticket);
+  endtask
+
+  task automatic ring_access(input int node, input bit write, input bit [8:0] address, input bit [31:0] data,
+                             output bit [31:0] result, output bit ack, output bit refused);
+    ring_request request;
+    request = new();
+    request.kind = SERVE_ACCESS;
+    request.node = node;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    ring_call(request);
+    result = request.result;
+    ack = request.ack;
+    refused = request.refused;
   endtask
 
   task automatic ring_write(int node, bit [8:0] address, bit [31:0] data);
@@ -285,7 +322,7 @@ module groyne_cdr_tb;
     batch_mask.push_back(mask);
   endfunction
 
-  task automatic batch_run(string text);
+  task automatic serve_batch(string text);
     int sent;
     int count;
     count = batch_node.size();
@@ -320,10 +357,24 @@ module groyne_cdr_tb;
     batch_mask.delete();
   endtask
 
-  // Posted read or write of a core address; STATUS and FETCH_DATA follow the start after a short pause
+  task automatic batch_run(string text);
+    ring_request request;
+    request = new();
+    request.kind = SERVE_BATCH;
+    request.text = text;
+    ring_call(request);
+  endtask
 
-  task automatic fetch(input int node, input bit [15:0] address, input bit write, input bit [31:0] wdata,
-                       output bit [31:0] data, output int outcome);
+  // Posted read or write of a core address; STATUS and FETCH_DATA follow the start after a short pause
+  task automatic poll(input int node, output bit [31:0] status, inout bit [31:0] data);
+    bit ack;
+    bit refused;
+    access_now(node, 1'b0, REG_STATUS, 32'h0, status, ack, refused);
+    if (!status[2] && status[3]) access_now(node, 1'b0, REG_FETCH_DATA, 32'h0, data, ack, refused);
+  endtask
+
+  task automatic serve_fetch(input int node, input bit [15:0] address, input bit write, input bit [31:0] wdata,
+                             output bit [31:0] data, output int outcome);
     packet_t packet;
     bit got;
     bit [31:0] status;
@@ -342,9 +393,10 @@ module groyne_cdr_tb;
     ring_collect(packet, got);
     if (!got || !header_matches(packet, node, 1'b1, REG_FETCH_ADDR) || !packet.head[10]) begin
       error($sformatf("fetch %h at node %0d: header %h", address, node, packet.head));
-      return;
+      outcome = REFUSED;
+    end else if (packet.head[9]) begin
+      outcome = REFUSED;
     end
-    if (packet.head[9]) outcome = REFUSED;
     ring_collect(packet, got);
     status = {packet.high, packet.low};
     ring_collect(packet, got);
@@ -352,9 +404,8 @@ module groyne_cdr_tb;
     if (outcome == REFUSED) return;
     tries = 0;
     while (status[2] && tries < 60) begin
-      ring_read(node, REG_STATUS, status);
+      poll(node, status, data);
       tries++;
-      if (!status[2] && status[3]) ring_read(node, REG_FETCH_DATA, data);
     end
     if (status[2]) begin
       error($sformatf("fetch %h at node %0d still busy", address, node));
@@ -366,6 +417,133 @@ module groyne_cdr_tb;
       error($sformatf("fetch %h at node %0d ends neither done nor refused, status %h", address, node, status));
     end
   endtask
+
+  // One fetch in every partition, sent back to back
+  task automatic serve_fetch_all(input bit [15:0] address, input bit write, input bit [31:0] wdata,
+                                 output bit [31:0] data [8], output int outcome [8]);
+    packet_t packet;
+    bit got;
+    bit [31:0] status [8];
+    for (int c = 0; c < 8; c++) begin
+      if (write) ring_send(1 + c, 1'b1, REG_FETCH_WDATA, wdata);
+    end
+    for (int c = 0; c < 8; c++) ring_send(1 + c, 1'b1, REG_FETCH_ADDR, {write, 15'h0, address});
+    repeat (4) ring_tx.push_back('0);
+    for (int c = 0; c < 8; c++) ring_send(1 + c, 1'b0, REG_STATUS, 32'h0);
+    for (int c = 0; c < 8; c++) ring_send(1 + c, 1'b0, REG_FETCH_DATA, 32'h0);
+    for (int c = 0; c < 8; c++) begin
+      if (write) begin
+        ring_collect(packet, got);
+        if (!got || !packet.head[10] || packet.head[9]) error($sformatf("FETCH_WDATA write at node %0d: %h", 1 + c, packet.head));
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      ring_collect(packet, got);
+      outcome[c] = DONE;
+      if (!got || !header_matches(packet, 1 + c, 1'b1, REG_FETCH_ADDR) || !packet.head[10]) begin
+        error($sformatf("fetch %h at node %0d: header %h", address, 1 + c, packet.head));
+        outcome[c] = LOST;
+      end else if (packet.head[9]) begin
+        outcome[c] = REFUSED;
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      ring_collect(packet, got);
+      status[c] = {packet.high, packet.low};
+    end
+    for (int c = 0; c < 8; c++) begin
+      ring_collect(packet, got);
+      data[c] = {packet.high, packet.low};
+    end
+    for (int c = 0; c < 8; c++) begin
+      int tries;
+      if (outcome[c] != DONE) continue;
+      tries = 0;
+      while (status[c][2] && tries < 60) begin
+        poll(1 + c, status[c], data[c]);
+        tries++;
+      end
+      if (status[c][2]) begin
+        error($sformatf("fetch %h at node %0d still busy", address, 1 + c));
+        outcome[c] = LOST;
+      end else if (!status[c][3]) begin
+        outcome[c] = status[c][4] ? REFUSED : LOST;
+      end
+    end
+  endtask
+
+  task automatic fetch(input int node, input bit [15:0] address, input bit write, input bit [31:0] wdata,
+                       output bit [31:0] data, output int outcome);
+    ring_request request;
+    request = new();
+    request.kind = SERVE_FETCH;
+    request.node = node;
+    request.write = write;
+    request.core_address = address;
+    request.data = wdata;
+    ring_call(request);
+    data = request.result;
+    outcome = request.outcome;
+  endtask
+
+  task automatic fetch_all(input bit [15:0] address, input bit write, input bit [31:0] wdata,
+                           output bit [31:0] data [8], output int outcome [8]);
+    ring_request request;
+    request = new();
+    request.kind = SERVE_FETCH_ALL;
+    request.write = write;
+    request.core_address = address;
+    request.data = wdata;
+    ring_call(request);
+    data = request.results;
+    outcome = request.outcomes;
+  endtask
+
+  initial begin
+    forever begin
+      ring_request request;
+      wait (pending.size() > 0);
+      request = pending[0];
+      case (request.kind)
+        SERVE_ACCESS: access_now(request.node, request.write, request.address, request.data,
+                                 request.result, request.ack, request.refused);
+        SERVE_FETCH: serve_fetch(request.node, request.core_address, request.write, request.data,
+                                 request.result, request.outcome);
+        SERVE_FETCH_ALL: serve_fetch_all(request.core_address, request.write, request.data,
+                                         request.results, request.outcomes);
+        default: serve_batch(request.text);
+      endcase
+      void'(pending.pop_front());
+      requests_served++;
+    end
+  end
+
+  // Every partition must give its expected word
+  task automatic fetch_all_expect(bit [15:0] address, bit [31:0] expected [8], string text);
+    bit [31:0] data [8];
+    int outcome [8];
+    fetch_all(address, 1'b0, 32'h0, data, outcome);
+    for (int c = 0; c < 8; c++) begin
+      if (outcome[c] != DONE) begin
+        error($sformatf("%s: fetch %h in partition %0d refused", text, address, c));
+      end else if (data[c] !== expected[c]) begin
+        error($sformatf("%s: fetch %h in partition %0d gives %h, expected %h", text, address, c, data[c], expected[c]));
+      end
+    end
+  endtask
+
+  task automatic fetch_all_refused(bit [15:0] address, bit write, string text);
+    bit [31:0] data [8];
+    int outcome [8];
+    fetch_all(address, write, 32'h0, data, outcome);
+    for (int c = 0; c < 8; c++) begin
+      if (outcome[c] != REFUSED) error($sformatf("%s: fetch %h in partition %0d not refused", text, address, c));
+    end
+  endtask
+
+  function automatic void same_for_all(ref bit [31:0] words [8], input bit [31:0] value);
+    for (int c = 0; c < 8; c++) words[c] = value;
+  endfunction
 
   task automatic fetch_read(input int node, input bit [15:0] address, output bit [31:0] data);
     int outcome;
@@ -468,7 +646,7 @@ module groyne_cdr_tb;
 
   function automatic void compare_model();
     bit [511:0] expected;
-    expected = model.exp_main[cyc & 63];
+    expected = model.expected[core_edge & 63];
     if (tie_valid !== 1'b1) begin
       mismatches_shown++;
       if (mismatches_shown <= 6) error("tie_valid low while records are expected");
@@ -526,6 +704,8 @@ module groyne_cdr_tb;
   endfunction
 
   bit same_check;
+  bit same_always;
+  int same_busy;
   logic valid_before;
   longint valid_fell;
   longint valid_rose;
@@ -543,7 +723,7 @@ module groyne_cdr_tb;
 
   function automatic void compare_vector();
     int row;
-    row = int'(cyc - vector_start - 24);
+    row = int'(core_edge - vector_start - 24);
     if (row < 0 || row >= vector_length) return;
     for (int a = 0; a < 2; a++) begin
       logic [512:0] wanted;
@@ -580,31 +760,32 @@ module groyne_cdr_tb;
     logic [1031:0] block;
     bit [511:0] expected;
 
-    if (valid_low_from >= 0 && cyc >= valid_low_from && cyc <= valid_low_until && tie_valid !== 1'b0) begin
+    if (valid_low_from >= 0 && core_edge >= valid_low_from && core_edge <= valid_low_until && tie_valid !== 1'b0) begin
       error($sformatf("tie_valid high %0d edges into a window where no record may be valid, channel 0 record %h",
-                      cyc - valid_low_from, tie_data[63:0]));
+                      core_edge - valid_low_from, tie_data[63:0]));
       valid_low_from = -1;
     end
     if (tie_valid !== valid_before) begin
-      if (tie_valid === 1'b1) valid_rose = cyc;
-      else valid_fell = cyc;
+      if (tie_valid === 1'b1) valid_rose = core_edge;
+      else valid_fell = core_edge;
     end
     valid_before = tie_valid;
     if (check_on) compare_model();
     if (vector_check) compare_vector();
     if (search_on) begin
       for (int i = 0; i < candidate.size(); i++) begin
-        if (candidate_death[i] < 0 && !all_match(candidate[i].exp_main[cyc & 63])) candidate_death[i] = cyc;
+        if (candidate_death[i] < 0 && !all_match(candidate[i].expected[core_edge & 63])) candidate_death[i] = core_edge;
       end
     end
     for (int c = 0; c < 8; c++) begin
       if (switch_on[c]) begin
-        switch_old[c].push_back(tie_valid === 1'b1 && record_match(model.exp_main[cyc & 63], c));
-        switch_new[c].push_back(tie_valid === 1'b1 && record_match(model.exp_alt[cyc & 63], c));
+        switch_old[c].push_back(tie_valid === 1'b1 && record_match(model.expected[core_edge & 63], c));
+        switch_new[c].push_back(tie_valid === 1'b1 && record_match(model.expected_next[core_edge & 63], c));
       end
     end
     observe_records();
-    if (same_check && tie_valid === 1'b1) begin
+    if (same_always && tie_data !== '0) same_busy++;
+    if (same_check && (tie_valid === 1'b1 || same_always)) begin
       for (int c = 1; c < 8; c++) begin
         if (tie_data[64*c +: 64] !== tie_data[63:0]) begin
           error($sformatf("channel %0d record %h differs from channel 0 record %h", c, tie_data[64*c +: 64], tie_data[63:0]));
@@ -613,7 +794,7 @@ module groyne_cdr_tb;
       end
     end
 
-    block = next_block(cyc + 1);
+    block = next_block(core_edge + 1);
     smp_data <= block[1023:0];
     smp_valid <= block[1031:1024];
     for (int c = 0; c < 8; c++) begin
@@ -621,18 +802,18 @@ module groyne_cdr_tb;
     end
 
     if (model_on) begin
-      model.step(cyc + 1, block[1023:0], block[1031:1024]);
+      model.step(core_edge + 1, block[1023:0], block[1031:1024]);
       for (int c = 0; c < 8; c++) begin
-        dropped_total[c] += model.dropped_now[c];
+        dropped_total[c] += model.dropped_last[c];
         if (block[1024 + c] && !edge_hold[c]) begin
-          edge_store[c][edge_count[c] & 255] = model.word_of(c, cyc + 1);
+          edge_store[c][edge_count[c] & 255] = model.word_of(c, core_edge + 1);
           edge_count[c]++;
         end
       end
     end
     if (search_on) begin
       for (int i = 0; i < candidate.size(); i++) begin
-        if (candidate_death[i] < 0) candidate[i].step(cyc + 1, block[1023:0], block[1031:1024]);
+        if (candidate_death[i] < 0) candidate[i].step(core_edge + 1, block[1023:0], block[1031:1024]);
       end
     end
   endfunction
@@ -650,7 +831,7 @@ module groyne_cdr_tb;
 
   // Restart the model from an idle, loaded loop; the design must have seen only invalid blocks for a while
   task automatic sync_model();
-    model.settle(cyc + 1);
+    model.settle(core_edge + 1);
     model_on = 1'b1;
     mismatches_shown = 0;
     check_on = 1'b1;
@@ -668,10 +849,10 @@ module groyne_cdr_tb;
     for (int i = 0; i < count; i++) begin
       cdr_ref_model twin;
       twin = model.clone();
-      if (kind == 0) begin
-        twin.load_at = first + i;
+      if (kind == LOAD_EVENT) begin
+        twin.load_edge = first + i;
       end else begin
-        twin.lane_at = first + i;
+        twin.lane_edge = first + i;
         twin.lane_next = value;
       end
       candidate.push_back(twin);
@@ -767,10 +948,10 @@ module groyne_cdr_tb;
           error($sformatf("%s: channel %0d has %0d switch points in %0d records (first record off the old setting: %0d)",
                           text, c, fits, length, first_old_miss));
         end
-        model.offset[c] = model.alt_offset[c];
-        model.coef[c] = model.alt_coef[c];
-        model.alt_on[c] = 1'b0;
-        for (int i = 0; i < 64; i++) model.exp_main[i][64*c +: 64] = model.exp_alt[i][64*c +: 64];
+        model.offset[c] = model.next_offset[c];
+        model.coef[c] = model.next_coef[c];
+        model.next_on[c] = 1'b0;
+        for (int i = 0; i < 64; i++) model.expected[i][64*c +: 64] = model.expected_next[i][64*c +: 64];
       end
     end
   endtask
@@ -778,8 +959,8 @@ module groyne_cdr_tb;
   // Register helpers that keep the model's configuration
   task automatic set_thresh(int c, int rise, int fall);
     ring_write(1 + c, REG_THRESH, {16'h0, 8'(fall), 8'(rise)});
-    model.thr_rise[c] = 8'(rise);
-    model.thr_fall[c] = 8'(fall);
+    model.thresh_rise[c] = 8'(rise);
+    model.thresh_fall[c] = 8'(fall);
   endtask
 
   task automatic set_offset(int c, bit [23:0] value);
@@ -883,34 +1064,34 @@ module groyne_cdr_tb;
 
   // Lane setups
   function automatic lane_wave clock_wave(real ui, real phase, int seed);
-    lane_wave w;
-    w = new();
-    w.kind = 1;
-    w.ui = ui;
-    w.phase = phase;
-    w.seed = seed;
-    return w;
+    lane_wave source;
+    source = new();
+    source.kind = 1;
+    source.ui = ui;
+    source.phase = phase;
+    source.seed = seed;
+    return source;
   endfunction
 
   function automatic lane_wave data_wave(real ui, real phase, int seed);
-    lane_wave w;
-    w = new();
-    w.kind = 2;
-    w.ui = ui;
-    w.phase = phase;
-    w.seed = seed;
-    return w;
+    lane_wave source;
+    source = new();
+    source.kind = 2;
+    source.ui = ui;
+    source.phase = phase;
+    source.seed = seed;
+    return source;
   endfunction
 
   function automatic lane_wave toggle_wave(int seed);
-    lane_wave w;
-    w = new();
-    w.kind = 1;
-    w.ui = 2.5;
-    w.phase = 0.2;
-    w.slew = 1.0;
-    w.seed = seed;
-    return w;
+    lane_wave source;
+    source = new();
+    source.kind = 1;
+    source.ui = 2.5;
+    source.phase = 0.2;
+    source.slew = 1.0;
+    source.seed = seed;
+    return source;
   endfunction
 
   function automatic void lanes_idle();
@@ -973,8 +1154,8 @@ module groyne_cdr_tb;
       int c;
       c = node - 1;
       if (address == REG_THRESH) begin
-        model.thr_rise[c] = data[7:0];
-        model.thr_fall[c] = data[15:8];
+        model.thresh_rise[c] = data[7:0];
+        model.thresh_fall[c] = data[15:8];
       end
       if (address == REG_OFFSET) model.offset[c] = data[23:0];
       if (address >= REG_COEF_SHADOW && address < REG_COEF_SHADOW + COEFS) shadow[c][address - REG_COEF_SHADOW] = data[15:0];
@@ -1052,7 +1233,7 @@ module groyne_cdr_tb;
 
     // Traffic window
     vector_length = rows;
-    vector_start = cyc + 2;
+    vector_start = core_edge + 2;
     vector_miss = '{0, 0};
     vector_slots = 0;
     vector_first_busy = -1;
@@ -1090,13 +1271,52 @@ module groyne_cdr_tb;
     end
   endtask
 
-  // Tests
+  // Tests, in three processes: Verilator inlines every task into its caller, and one process holding
+  // every test builds very slowly
+  bit running;
+  bit finished;
+
   `include "groyne_cdr_tests.svh"
+
+  initial begin
+    wait (running);
+    case (test_name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "ring": test_ring();
+      default: ;
+    endcase
+    if (test_name inside {"workload", "reset_core", "reset_ring", "ring"}) finished = 1'b1;
+  end
+
+  initial begin
+    wait (running);
+    case (test_name)
+      "loop": test_loop();
+      "lanes": test_lanes();
+      "edges": test_edges();
+      default: ;
+    endcase
+    if (test_name inside {"loop", "lanes", "edges"}) finished = 1'b1;
+  end
+
+  initial begin
+    wait (running);
+    case (test_name)
+      "bist": test_bist();
+      "bist_stuck": test_bist_fault();
+      "bist_addr": test_bist_fault();
+      "buffers": test_buffers();
+      default: ;
+    endcase
+    if (test_name inside {"bist", "bist_stuck", "bist_addr", "buffers"}) finished = 1'b1;
+  end
 
   initial begin
     real requested;
     errors = 0;
-    cyc = 0;
+    core_edge = 0;
     core_period = 0.88889;
     if ($value$plusargs("period_ns=%f", requested)) core_period = requested;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1112,6 +1332,10 @@ module groyne_cdr_tb;
     scan_in = '0;
     stray_watch = 1'b0;
     rx_phase = 0;
+    requests_made = 0;
+    requests_served = 0;
+    running = 1'b0;
+    finished = 1'b0;
 
     bench_live = 1'b0;
     model_on = 1'b0;
@@ -1127,6 +1351,8 @@ module groyne_cdr_tb;
     valid_low_from = -1;
     valid_low_until = -1;
     same_check = 1'b0;
+    same_always = 1'b0;
+    same_busy = 0;
     valid_before = 1'b0;
     valid_fell = -1;
     valid_rose = -1;
@@ -1135,23 +1361,16 @@ module groyne_cdr_tb;
     $display("test %s, clk_core period %0.5f ns", test_name, core_period);
 
     reset_both();
-    case (test_name)
-      "workload": test_workload();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "ring": test_ring();
-      "loop": test_loop();
-      "lanes": test_lanes();
-      "edges": test_edges();
-      "bist": test_bist();
-      "bist_stuck": test_bist_fault();
-      "bist_addr": test_bist_fault();
-      "buffers": test_buffers();
-      default: error($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "reset_core", "reset_ring", "ring", "loop", "lanes", "edges", "bist",
+                            "bist_stuck", "bist_addr", "buffers"})) begin
+      error($sformatf("unknown test %s", test_name));
+    end else begin
+      running = 1'b1;
+      wait (finished);
+    end
 
     bench_live = 1'b0;
-    $display("FIGURE cycles %0d", cyc);
+    $display("FIGURE cycles %0d", core_edge);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;

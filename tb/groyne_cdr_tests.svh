@@ -13,21 +13,22 @@
     bit [31:0] result;
     bit ack;
     bit refused;
-    bit [8:0] top_regs [6];
+    bit [8:0] top_registers [6];
     bit [31:0] top_masks [6];
-    bit [8:0] chan_regs [9];
-    bit [31:0] chan_masks [9];
+    bit [8:0] channel_registers [9];
+    bit [31:0] channel_masks [9];
     bit [31:0] written [9][9];
     bit [8:0] unused [10];
     packet_t packet;
     bit got;
+    bit [31:0] all_data [8];
+    int all_outcome [8];
 
-    top_regs = '{REG_LANE, REG_LOOP_GAIN, REG_LOAD_PHASE, REG_LOAD_FREQ, REG_DELAY, REG_FETCH_WDATA};
+    top_registers = '{REG_LANE, REG_LOOP_GAIN, REG_LOAD_PHASE, REG_LOAD_FREQ, REG_DELAY, REG_FETCH_WDATA};
     top_masks = '{32'h7, 32'hF0F, 32'hFFFFFF, 32'h7FFFFF, 32'h7F, 32'hFFFFFFFF};
-    chan_regs = '{REG_THRESH, REG_OFFSET, REG_HIST_CTRL, REG_CAPTURE_CTRL, REG_EDGE_CTRL, REG_FETCH_WDATA,
-                  REG_COEF_SHADOW, REG_COEF_SHADOW + 9'd1, REG_COEF_SHADOW + 9'd2};
-    chan_masks = '{32'hFFFF, 32'hFFFFFF, 32'h1, 32'h1, 32'h1, 32'hFFFFFFFF,
-                   32'hFFFF, 32'hFFFF, 32'hFFFF};
+    channel_registers = '{REG_THRESH, REG_OFFSET, REG_HIST_CTRL, REG_CAPTURE_CTRL, REG_EDGE_CTRL, REG_FETCH_WDATA,
+                          REG_COEF_SHADOW, REG_COEF_SHADOW + 9'd1, REG_COEF_SHADOW + 9'd2};
+    channel_masks = '{32'hFFFF, 32'hFFFFFF, 32'h1, 32'h1, 32'h1, 32'hFFFFFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF};
     unused = '{9'h005, 9'h00F, 9'h017, 9'h01F, 9'h023, 9'h02F, 9'h033, 9'h040, 9'h0FF, 9'h1FF};
 
     // Identity and reset values
@@ -67,7 +68,7 @@
       count = (node == 0) ? 6 : 9;
       for (int r = 0; r < count; r++) begin
         bit [8:0] address;
-        address = (node == 0) ? top_regs[r] : chan_regs[r];
+        address = (node == 0) ? top_registers[r] : channel_registers[r];
         written[node][r] = lane_wave::mix(32'(node), 32'(address) + 32'h100);
         if (address == REG_HIST_CTRL) written[node][r][1] = 1'b0;
         batch_add(node, 1'b1, address, written[node][r], '1);
@@ -80,8 +81,8 @@
       for (int r = 0; r < count; r++) begin
         bit [8:0] address;
         bit [31:0] mask;
-        address = (node == 0) ? top_regs[r] : chan_regs[r];
-        mask = (node == 0) ? top_masks[r] : chan_masks[r];
+        address = (node == 0) ? top_registers[r] : channel_registers[r];
+        mask = (node == 0) ? top_masks[r] : channel_masks[r];
         batch_add(node, 1'b0, address, written[node][r] & mask, '1);
       end
     end
@@ -117,8 +118,8 @@
       for (int r = 0; r < count; r++) begin
         bit [8:0] address;
         bit [31:0] mask;
-        address = (node == 0) ? top_regs[r] : chan_regs[r];
-        mask = (node == 0) ? top_masks[r] : chan_masks[r];
+        address = (node == 0) ? top_registers[r] : channel_registers[r];
+        mask = (node == 0) ? top_masks[r] : channel_masks[r];
         batch_add(node, 1'b0, address, written[node][r] & mask, '1);
       end
     end
@@ -260,7 +261,17 @@
     fetch_refused(3, 16'h3000 + 16'd512, 1'b0, "edge-time address past the buffer");
     fetch_refused(3, 16'h3000, 1'b1, "write to the edge-time buffer");
     fetch_refused(3, 16'h2000 + 16'd2048, 1'b0, "capture buffer 2");
-    summary(mark, "ring: histogram bins written and read by fetch while frozen, bounds refused");
+    for (int c = 0; c < 8; c++) batch_add(1 + c, 1'b1, REG_HIST_CTRL, 32'h1, '1);
+    batch_run("HIST_CTRL");
+    wait_configured(9'h1FE);
+    fetch_all(16'h1000 + 16'd300, 1'b1, 32'hC0DE_0000 + 32'd300, all_data, all_outcome);
+    for (int c = 0; c < 8; c++) if (all_outcome[c] != DONE) error($sformatf("histogram write refused in partition %0d", c));
+    same_for_all(all_data, 32'hC0DE_0000 + 32'd300);
+    fetch_all_expect(16'h1000 + 16'd300, all_data, "histogram bin written in every partition");
+    for (int address = 16'h4000; address <= 16'h4003; address++) begin
+      fetch_all_refused(16'(address), 1'b1, "write to a status word");
+    end
+    summary(mark, "ring: histogram bins written and read by fetch while frozen in every partition, bounds and read-only words refused");
   endtask
 
 
@@ -311,9 +322,9 @@
     for (int m = 0; m < COEFS; m++) batch_add(5, 1'b0, REG_COEF_ACTIVE + 9'(m), 32'h0, '1);
     batch_run("active coefficients before the commit");
     wait_core(100);
-    model.alt_on[4] = 1'b1;
-    model.alt_offset[4] = model.offset[4];
-    model.alt_coef[4] = new_coefs;
+    model.next_on[4] = 1'b1;
+    model.next_offset[4] = model.offset[4];
+    model.next_coef[4] = new_coefs;
     switch_begin(8'h10);
     ring_write(5, REG_COEF_COMMIT, 32'h1);
     wait_core(250);
@@ -324,7 +335,7 @@
 
     // Lane change from the slow to the fast clock
     tie_peak[6] = 0;
-    search_begin(1, cyc + 1, 64, 6);
+    search_begin(LANE_EVENT, core_edge + 1, 64, 6);
     ring_write(0, REG_LANE, 32'd6);
     wait_core(250);
     search_end("loop: lane change from lane 3 to lane 6");
@@ -333,12 +344,12 @@
     check(tie_peak[6] < lock_limit, "loop: stays locked across the change to the fast clock");
 
     // NCO load a quarter UI away in mid-traffic
-    phase = model.phase_h[cyc & 255] + 24'h400000;
+    phase = model.phase_at[core_edge & 255] + 24'h400000;
     ring_write(0, REG_LOAD_PHASE, {8'h0, phase});
     wait_configured(9'h001);
     model.load_phase = phase;
     model.load_freq = 24'h400000;
-    search_begin(0, cyc + 1, 64, 0);
+    search_begin(LOAD_EVENT, core_edge + 1, 64, 0);
     ring_write(0, REG_NCO_LOAD, 32'h1);
     wait_core(250);
     search_end("loop: NCO load in mid-traffic");
@@ -352,14 +363,16 @@
     mark = errors;
     quiet();
     wait_core(100);
-    fetch_expect(0, 16'h6001, {8'h0, model.freq_h[cyc & 255]}, "loop frequency");
-    fetch_expect(0, 16'h6002, 32'(model.dev_h[cyc & 255]), "deviation");
+    fetch_expect(0, 16'h6001, {8'h0, model.freq_at[core_edge & 255]}, "loop frequency");
+    fetch_expect(0, 16'h6002, 32'(model.deviation_at[core_edge & 255]), "deviation");
     summary(mark, "loop: frequency and deviation read by fetch match the reference");
 
-    // Gains far too high: kp below 2 acts as 2, F and d reach their limits
+    // Gains far too high: kp below 2 acts as 2, F and d reach their limits, coefficients at theirs
     mark = errors;
+    new_coefs = '{16'sh8000, 16'sh7FFF, -16'sd20000};
+    for (int c = 0; c < 8; c++) set_coefs(c, new_coefs);
     set_gain(1, 1);
-    wait_configured(9'h001);
+    wait_configured(9'h1FF);
     model.floor_hits = 0;
     model.ceiling_hits = 0;
     model.deviation_limits = 0;
@@ -370,16 +383,14 @@
     $display("frequency held at 0 %0d times, at 2^23 - 1 %0d times, deviation saturated %0d times",
              model.floor_hits, model.ceiling_hits, model.deviation_limits);
     if (model.floor_hits == 0 || model.ceiling_hits == 0 || model.deviation_limits == 0) error("the limits of F and d were not reached");
-    fetch_expect(0, 16'h6001, {8'h0, model.freq_h[cyc & 255]}, "loop frequency after the limits");
-    fetch_expect(0, 16'h6002, 32'(model.dev_h[cyc & 255]), "deviation after the limits");
+    fetch_expect(0, 16'h6001, {8'h0, model.freq_at[core_edge & 255]}, "loop frequency after the limits");
+    fetch_expect(0, 16'h6002, 32'(model.deviation_at[core_edge & 255]), "deviation after the limits");
     summary(mark, "loop: with kp = 1 (acting as 2) and ki = 1, F and d held at their limits as the reference");
   endtask
 
   // Identical lanes, a delay change in mid-traffic, a data lane centred by its offset
   task automatic test_lanes();
     int mark;
-    longint fall_at;
-    longint rise_at;
     longint total;
     longint weighted;
     longint outside;
@@ -400,6 +411,23 @@
     start_traffic();
     wait_core(500);
     summary(mark, "lanes: eight channels fed the same samples give identical records in the same cycle");
+
+    // The same in test_mode, where the collars bypass their macros
+    mark = errors;
+    check_on = 1'b0;
+    same_always = 1'b1;
+    test_mode = 1'b1;
+    wait_core(200);
+    quiet();
+    wait_core(40);
+    test_mode = 1'b0;
+    same_always = 1'b0;
+    $display("%0d of 240 cycles in test_mode carry non-zero records", same_busy);
+    if (same_busy < 50) error("records in test_mode carry too little to compare");
+    core_reset_idle();
+    start_traffic();
+    wait_core(200);
+    summary(mark, "lanes: in test_mode every partition gives the same records, and a core reset recovers");
 
     // DELAY change while running
     mark = errors;
@@ -440,13 +468,15 @@
     wave[5].jitter = 0.15;
     wave[5].jitter_period = 173.0;
     wave[5].noise = 2;
-    ring_send(6, 1'b1, REG_OFFSET, 32'h123456);
-    ring_send(6, 1'b1, REG_OFFSET, 32'h800000);
-    for (int i = 0; i < 2; i++) begin
+    for (int c = 0; c < 8; c++) begin
+      ring_send(1 + c, 1'b1, REG_OFFSET, 32'h123456);
+      ring_send(1 + c, 1'b1, REG_OFFSET, (c == 5) ? 32'h800000 : 32'h010000 * c);
+    end
+    for (int i = 0; i < 16; i++) begin
       ring_collect(packet, got);
       if (!got || !packet.head[10] || packet.head[9]) error("back-to-back OFFSET writes not acknowledged");
     end
-    model.offset[5] = 24'h800000;
+    for (int c = 0; c < 8; c++) model.offset[c] = (c == 5) ? 24'h800000 : 24'(24'h010000 * c);
     ring_write(6, REG_HIST_CTRL, 32'h2);
     wait_configured(9'h040);
     wait_core(100);
@@ -479,14 +509,14 @@
   endtask
 
   // Bin of an edge with the loop idle at the loaded phase
-  function automatic int idle_bin(int c, bit [127:0] block);
+  function automatic int idle_bin(int c, bit [127:0] block, int slot);
     cdr_ref_model twin;
     bit [63:0] word;
     bit [23:0] edge_phase;
     twin = model.clone();
-    twin.kept_ok[c] = 1'b0;
+    twin.kept_valid[c] = 1'b0;
     word = twin.edge_word(c, block, 1'b1);
-    edge_phase = model.load_phase + model.offset[c] + 24'((longint'(word[13:2]) * longint'(model.load_freq) + 128) >>> 8);
+    edge_phase = model.load_phase + model.offset[c] + 24'((longint'(word[16*slot + 2 +: 12]) * longint'(model.load_freq) + 128) >>> 8);
     return (int'(edge_phase[23:17]) + 64) & 127;
   endfunction
 
@@ -500,8 +530,8 @@
   // Dropped crossings, valid gaps, noisy slow edges, back-to-back and saturating histogram hits
   task automatic test_edges();
     int mark;
-    int bin;
-    int fall_bin;
+    int pulse_bins [4];
+    bit [31:0] presets [4];
     bit [128:0] pulse;
     bit [31:0] data;
     int outcome;
@@ -524,17 +554,21 @@
     set_thresh(2, 140, 116);
     load_idle(24'h0C0000, 24'h400000);
 
-    // Bin 0xFFFFFFFE before three hits
+    // Bins preset below the carry boundaries and the top before three hits each
     mark = errors;
-    pulse = valid_block('{20, 20, 20, 20, 240, 240, 240, 240, 20, 20, 20, 20, 20, 20, 20, 20});
-    bin = idle_bin(4, pulse[127:0]);
+    pulse = valid_block('{20, 20, 240, 240, 20, 20, 240, 240, 20, 20, 20, 20, 20, 20, 20, 20});
+    presets = '{32'hFFFF_FFFE, 32'h0000_FFFE, 32'h00FF_FFFE, 32'h7FFF_FFFE};
     freeze_histograms(4, 1'b1);
-    fetch_write(5, 16'h1000 + 16'(bin), 32'hFFFF_FFFE);
-    fetch_expect(5, 16'h1000 + 16'(bin), 32'hFFFF_FFFE, "preset histogram bin");
-    hist_seen[4][0][bin] = 64'hFFFF_FFFE;
+    for (int k = 0; k < 4; k++) begin
+      pulse_bins[k] = idle_bin(4, pulse[127:0], k);
+      fetch_write(5, 16'h1000 + 16'(k * 128 + pulse_bins[k]), presets[k]);
+      fetch_expect(5, 16'h1000 + 16'(k * 128 + pulse_bins[k]), presets[k], "preset histogram bin");
+      hist_seen[4][k][pulse_bins[k]] = presets[k];
+    end
     freeze_histograms(4, 1'b0);
 
     // Hand-made blocks
+    repeat (4) lane_queue[0].push_back(valid_block('{0, 255, 0, 255, 0, 255, 0, 255, 0, 255, 0, 255, 0, 255, 0, 255}));
     lane_queue[4].push_back(valid_block('{20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20}));
     repeat (3) lane_queue[4].push_back(pulse);
     lane_queue[2].push_back(valid_block('{20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 60, 100, 120, 135}));
@@ -552,7 +586,7 @@
     wait_core(100);
     check(slots_seen[2] == 2, $sformatf("edges: noisy slow edges across a block boundary give one crossing each (%0d)", slots_seen[2]));
     check(slots_seen[6] == 1, $sformatf("edges: no crossing at sample 0 after an invalid block (%0d)", slots_seen[6]));
-    check(slots_seen[4] == 6, $sformatf("edges: three pulses give three rising and three falling edges (%0d)", slots_seen[4]));
+    check(slots_seen[4] == 12, $sformatf("edges: three blocks of two pulses give twelve edges (%0d)", slots_seen[4]));
 
     // Dropped crossings
     mark = errors;
@@ -574,12 +608,21 @@
       end
     end
 
-    // Saturation
+    // Hits while frozen are not counted
+    mark = errors;
+    start_traffic();
+    wait_core(100);
+    quiet();
+    wait_core(40);
+    for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < 128; b++) begin
+        if (kept_bins[k][b] > 0) histogram_expect(3, k, b, b, "edges: hits while frozen not counted");
+      end
+    end
+
+    // Carries and saturation
     freeze_histograms(4, 1'b1);
-    histogram_expect(4, 0, bin, bin, "edges: counter saturates at 0xFFFFFFFF");
-    fall_bin = -1;
-    for (int b = 0; b < 128; b++) if (hist_seen[4][1][b] > 0) fall_bin = b;
-    if (fall_bin >= 0) histogram_expect(4, 1, fall_bin, fall_bin, "edges: falling edges of the pulses");
+    for (int k = 0; k < 4; k++) histogram_expect(4, k, pulse_bins[k], pulse_bins[k], "edges: three hits on a preset bin");
 
     // Clear while frozen, with a slow core clock so the sweep outlasts a fetch
     mark = errors;
@@ -600,18 +643,48 @@
     end
     summary(mark, "edges: a clear while frozen refuses fetches until its sweep ends, then bins read 0");
 
-    // Macro bypass in test_mode, then a core reset
+    // FIR rounding at its boundary: d held at 2048, coefficients summing to 23, each TIE on an LSB edge
     mark = errors;
-    check_on = 1'b0;
-    test_mode = 1'b1;
-    start_traffic();
-    wait_core(150);
-    quiet();
-    test_mode = 1'b0;
-    core_reset_idle();
-    start_traffic();
-    wait_core(300);
-    summary(mark, "edges: records match the reference after test_mode and a core reset");
+    begin
+      bit signed [15:0] small_coefs [COEFS];
+      bit [128:0] step_block;
+      bit [128:0] data_block;
+      bit [63:0] word;
+      bit [23:0] freq;
+      bit [23:0] phase;
+      bit [23:0] offset;
+      longint spot;
+      cdr_ref_model twin;
+      step_block = valid_block('{0, 0, 0, 0, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255});
+      data_block = valid_block('{20, 20, 20, 20, 240, 240, 240, 240, 20, 20, 20, 20, 20, 20, 20, 20});
+      twin = model.clone();
+      twin.kept_valid[7] = 1'b0;
+      word = twin.edge_word(7, step_block[127:0], 1'b1);
+      phase = 24'(-128 - ((longint'(word[13:2]) * 64'sh400000 + 128) >>> 8));
+      load_idle(phase, 24'h400000);
+      set_gain(15, 0);
+      small_coefs = '{16'sd16, 16'sd4, 16'sd3};
+      for (int c = 0; c < 7; c++) set_coefs(c, small_coefs);
+      wait_configured(9'h1FF);
+      lane_queue[7].push_back(step_block);
+      wait_core(60);
+      freq = model.freq_at[core_edge & 255];
+      if (freq != 24'h400080 || model.deviation_at[core_edge & 255] != 2048) begin
+        error($sformatf("loop not held at F = 0x400080 and d = 2048 (F %h, d %0d)", freq, model.deviation_at[core_edge & 255]));
+      end
+      twin = model.clone();
+      twin.kept_valid[0] = 1'b0;
+      word = twin.edge_word(0, data_block[127:0], 1'b1);
+      spot = longint'(model.phase_at[core_edge & 255]) - 1 + ((longint'(word[13:2]) * longint'(freq) + 128) >>> 8);
+      offset = {14'h2A5, 10'(-spot)};
+      for (int c = 0; c < 7; c++) set_offset(c, offset);
+      wait_configured(9'h0FE);
+      for (int n = 0; n < 64; n++) begin
+        for (int c = 0; c < 7; c++) lane_queue[c].push_back(data_block);
+      end
+      wait_core(120);
+    end
+    summary(mark, "edges: records match the reference with the FIR sum exactly at its rounding boundary");
   endtask
 
   // Core reset in mid-traffic: refusals, restart, configuration kept in the ring
@@ -662,11 +735,11 @@
     @(negedge clk_core);
     #0.31;
     rst_core_n = 1'b0;
-    asserted_at = cyc;
+    asserted_at = core_edge;
     model_on = 1'b0;
     check_on = 1'b0;
-    valid_low_from = cyc + 12;
-    valid_low_until = cyc + 100000;
+    valid_low_from = core_edge + 12;
+    valid_low_until = core_edge + 100000;
     wait_core(50);
     quiet();
     wait_ring(6);
@@ -696,7 +769,7 @@
     @(negedge clk_ring);
     #0.7;
     rst_core_n = 1'b1;
-    release_at = cyc;
+    release_at = core_edge;
     valid_low_until = release_at + 40 + 6;
     for (int c = 0; c < 8; c++) begin
       dropped_total[c] = 0;
@@ -801,9 +874,9 @@
     // Reset with a packet in flight
     mark = errors;
     for (int c = 0; c < 8; c++) begin
-      model.alt_on[c] = 1'b1;
-      model.alt_offset[c] = 24'h0;
-      model.alt_coef[c] = model.coef[c];
+      model.next_on[c] = 1'b1;
+      model.next_offset[c] = 24'h0;
+      model.next_coef[c] = model.coef[c];
     end
     switch_begin(8'hFF);
     ring_send(8, 1'b0, REG_ID, 32'h0);
@@ -886,7 +959,7 @@
     for (int i = 0; i < 40000; i++) begin
       wait_core(1);
       if (bist_done === 1'b1) begin
-        taken = cyc - started;
+        taken = core_edge - started;
         break;
       end
     end
@@ -924,18 +997,17 @@
     check(bist_done === 1'b0 && bist_fail === 1'b0, "bist: done and fail low before the first run");
     check_on = 1'b0;
     hist_counting = '0;
-    started = cyc;
+    started = core_edge;
     ring_write(0, REG_BIST_CTRL, 32'h1);
-    valid_low_from = cyc + 10;
-    valid_low_until = cyc + 100000;
+    valid_low_from = core_edge + 10;
+    valid_low_until = core_edge + 100000;
     wait_core(1000);
     ring_write(0, REG_BIST_CTRL, 32'h1);
     fetch_refused(2, 16'h3000, 1'b0, "edge-time buffer read during BIST");
     fetch_expect(2, 16'h4000, 32'h0, "dropped-edge count during BIST");
-    wait_core(3000);
     quiet();
     wait_bist_done(started, taken);
-    valid_low_until = cyc - 3;
+    valid_low_until = core_edge - 3;
     $display("bist_done %0d cycles after the start command was sent", taken);
     if (taken < 0) error("bist_done not within 40,000 cycles");
     check(bist_fail === 1'b0, "bist: bist_fail low after a run on good macros");
@@ -1002,7 +1074,7 @@
       return;
     end
     mark = errors;
-    started = cyc;
+    started = core_edge;
     ring_write(0, REG_BIST_CTRL, 32'h1);
     wait_bist_done(started, taken);
     if (taken < 0) error("bist_done not within 40,000 cycles");
@@ -1022,126 +1094,142 @@
     check(bist_done === 1'b0 && bist_fail === 1'b0, "bist: a start clears bist_done and bist_fail");
   endtask
 
-  // Capture buffers and the edge-time buffer
+  // Capture buffers and the edge-time buffer of every partition
+  function automatic void push_blocks(longint first, int count);
+    for (longint n = first; n < first + count; n++) begin
+      for (int c = 0; c < 8; c++) lane_queue[c].push_back({1'b1, wave[c].block(n)});
+    end
+  endfunction
+
+  task automatic capture_expect(int buffer, int word, int lane, int logged, string text);
+    bit [31:0] expected [8];
+    for (int c = 0; c < 8; c++) expected[c] = capture_log[c][logged][32*lane +: 32];
+    fetch_all_expect(16'h2000 + 16'(buffer * 1024 + word * 4 + lane), expected, text);
+  endtask
+
+  task automatic status_expect(bit [31:0] mask, bit [31:0] value, string text);
+    bit [31:0] data [8];
+    int outcome [8];
+    fetch_all(16'h4001, 1'b0, 32'h0, data, outcome);
+    for (int c = 0; c < 8; c++) begin
+      if (outcome[c] != DONE || (data[c] & mask) !== value) begin
+        error($sformatf("%s: capture status %h in partition %0d, expected %h under %h", text, data[c], c, value, mask));
+      end
+    end
+  endtask
+
+  task automatic capture_control(bit [31:0] value);
+    for (int c = 0; c < 8; c++) batch_add(1 + c, 1'b1, REG_CAPTURE_CTRL, value, '1);
+    batch_run("CAPTURE_CTRL");
+    wait_configured(9'h1FE);
+  endtask
+
   task automatic test_buffers();
     int mark;
-    int words [4];
     int pointer;
-    bit [31:0] data;
-    bit [63:0] newest;
+    bit [31:0] expected [8];
+    bit [63:0] newest [8];
 
     lanes_idle();
-    wave[2] = new();
-    wave[2].kind = 3;
-    wave[2].seed = 77;
+    for (int c = 0; c < 8; c++) begin
+      wave[c] = new();
+      wave[c].kind = 3;
+      wave[c].seed = 77 + c;
+    end
     wave[6] = clock_wave(4.0, 1.2, 3);
     wave[6].jitter = 0.1;
     wave[6].jitter_period = 97.0;
-    for (int c = 0; c < 8; c++) begin
-      if (c != 2 && c != 6) wave[c] = data_wave(4.0, 0.5 * c, 50 + c);
-    end
-    lane_on = 8'hFB;
     set_lane(6);
     load_idle(24'h050000, 24'h400000);
-    ring_write(3, REG_CAPTURE_CTRL, 32'h1);
-    wait_configured(9'h008);
-    start_traffic();
+    capture_control(32'h1);
 
     // Buffer 0 full, buffer 1 filling
     mark = errors;
-    capture_log[2].delete();
-    capture_logging[2] = 1'b1;
-    for (int n = 0; n < 296; n++) lane_queue[2].push_back({1'b1, wave[2].block(n)});
+    for (int c = 0; c < 8; c++) capture_log[c].delete();
+    capture_logging = '1;
+    push_blocks(0, 296);
     wait_core(340);
-    fetch_expect(3, 16'h4001, 32'h0000_2807, "capture status with buffer 0 full and 40 words in buffer 1");
-    words = '{0, 1, 128, 255};
-    foreach (words[i]) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        fetch_expect(3, 16'h2000 + 16'(words[i] * 4 + lane), capture_log[2][words[i]][32*lane +: 32], "capture buffer 0 word");
-      end
-    end
-    fetch_refused(3, 16'h2000 + 16'd1024, 1'b0, "read of buffer 1 while it fills");
-    summary(mark, "buffers: buffer 0 full and read back word by word, buffer 1 refused while filling");
+    status_expect('1, 32'h0000_2807, "buffer 0 full and 40 words in buffer 1");
+    capture_expect(0, 0, 0, 0, "capture buffer 0 word 0");
+    capture_expect(0, 0, 3, 0, "capture buffer 0 word 0");
+    capture_expect(0, 128, 2, 128, "capture buffer 0 word 128");
+    capture_expect(0, 255, 1, 255, "capture buffer 0 word 255");
+    fetch_all_refused(16'h2000 + 16'd1024, 1'b0, "read of buffer 1 while it fills");
+    summary(mark, "buffers: in every partition buffer 0 fills and reads back, buffer 1 is refused while filling");
 
     // Both full, then missed blocks
     mark = errors;
-    for (int n = 296; n < 296 + 216 + 10; n++) lane_queue[2].push_back({1'b1, wave[2].block(n)});
+    push_blocks(296, 226);
     wait_core(280);
-    fetch_read(3, 16'h4001, data);
-    if ((data & 32'hFFFF_000D) != 32'h000A_000D) error($sformatf("capture status %h with both buffers full", data));
-    for (int lane = 0; lane < 4; lane++) begin
-      fetch_expect(3, 16'h2000 + 16'd1024 + 16'(lane), capture_log[2][256][32*lane +: 32], "capture buffer 1 word 0");
-      fetch_expect(3, 16'h2000 + 16'd2044 + 16'(lane), capture_log[2][511][32*lane +: 32], "capture buffer 1 word 255");
-    end
+    status_expect(32'hFFFF_000D, 32'h000A_000D, "both buffers full");
+    capture_expect(1, 0, 0, 256, "capture buffer 1 word 0");
+    capture_expect(1, 255, 3, 511, "capture buffer 1 word 255");
     summary(mark, "buffers: capture stops while both buffers are full and counts 10 missed blocks");
 
     // Release of buffer 0 restarts capture there
     mark = errors;
-    ring_write(3, REG_CAPTURE_CTRL, 32'h3);
-    wait_configured(9'h008);
-    fetch_expect(3, 16'h4001, 32'h000A_0009, "capture status after release of buffer 0");
-    fetch_refused(3, 16'h2000, 1'b0, "read of a released buffer");
-    capture_log[2].delete();
-    for (int n = 600; n < 605; n++) lane_queue[2].push_back({1'b1, wave[2].block(n)});
+    capture_control(32'h3);
+    status_expect('1, 32'h000A_0009, "after release of buffer 0");
+    fetch_all_refused(16'h2000, 1'b0, "read of a released buffer");
+    push_blocks(600, 5);
     wait_core(20);
-    fetch_expect(3, 16'h4001, 32'h000A_0509, "capture status with 5 words in buffer 0");
-    ring_write(3, REG_CAPTURE_CTRL, 32'h3);
-    wait_configured(9'h008);
-    fetch_expect(3, 16'h4001, 32'h000A_0509, "capture status after release of a buffer that is not full");
-    ring_write(3, REG_CAPTURE_CTRL, 32'h0);
-    wait_configured(9'h008);
-    for (int n = 605; n < 608; n++) lane_queue[2].push_back({1'b1, wave[2].block(n)});
+    status_expect('1, 32'h000A_0509, "5 words in buffer 0");
+    capture_control(32'h3);
+    status_expect('1, 32'h000A_0509, "after release of a buffer that is not full");
+    capture_control(32'h0);
+    push_blocks(605, 3);
     wait_core(20);
-    fetch_expect(3, 16'h4001, 32'h000A_0508, "capture status after disarm keeps 5 words");
-    capture_log[2].delete();
-    ring_write(3, REG_CAPTURE_CTRL, 32'h1);
-    wait_configured(9'h008);
-    for (int n = 700; n < 956; n++) lane_queue[2].push_back({1'b1, wave[2].block(n)});
+    status_expect('1, 32'h000A_0508, "after disarm");
+    for (int c = 0; c < 8; c++) capture_log[c].delete();
+    capture_control(32'h1);
+    push_blocks(700, 256);
     wait_core(300);
-    fetch_read(3, 16'h4001, data);
-    if ((data & 32'hFFFF_000D) != 32'h000A_000D) error($sformatf("capture status %h after re-arm", data));
-    for (int lane = 0; lane < 4; lane++) begin
-      fetch_expect(3, 16'h2000 + 16'(lane), capture_log[2][0][32*lane +: 32], "buffer 0 word 0 after re-arm");
-      fetch_expect(3, 16'h2000 + 16'd1020 + 16'(lane), capture_log[2][255][32*lane +: 32], "buffer 0 word 255 after re-arm");
-    end
-    capture_logging[2] = 1'b0;
-    ring_write(3, REG_CAPTURE_CTRL, 32'h5);
-    wait_configured(9'h008);
-    fetch_expect(3, 16'h4001, 32'h000A_0007, "capture status after release of buffer 1");
-    fetch_refused(3, 16'h2000 + 16'd1024, 1'b0, "read of released buffer 1");
+    status_expect(32'hFFFF_000D, 32'h000A_000D, "after re-arm");
+    capture_expect(0, 0, 0, 0, "buffer 0 word 0 after re-arm");
+    capture_expect(0, 255, 2, 255, "buffer 0 word 255 after re-arm");
+    capture_logging = '0;
+    capture_control(32'h5);
+    status_expect('1, 32'h000A_0007, "after release of buffer 1");
+    fetch_all_refused(16'h2000 + 16'd1024, 1'b0, "read of released buffer 1");
     summary(mark, "buffers: release restarts capture in the released buffer, disarm keeps the fill, re-arm restarts at word 0");
 
     // Edge-time buffer freeze and readout
     mark = errors;
     quiet();
     wait_core(40);
-    ring_write(7, REG_EDGE_CTRL, 32'h1);
-    edge_hold[6] = 1'b1;
-    wait_configured(9'h080);
-    pointer = int'(edge_count[6] & 255);
-    fetch_expect(7, 16'h4002, 32'(pointer), "edge-time pointer");
-    for (int back = 1; back <= 3; back++) begin
+    for (int c = 0; c < 8; c++) batch_add(1 + c, 1'b1, REG_EDGE_CTRL, 32'h1, '1);
+    batch_run("EDGE_CTRL");
+    edge_hold = '1;
+    wait_configured(9'h1FE);
+    pointer = int'(edge_count[0] & 255);
+    for (int c = 0; c < 8; c++) begin
+      if (edge_count[c] != edge_count[0]) error("lanes saw different numbers of valid blocks");
+    end
+    same_for_all(expected, 32'(pointer));
+    fetch_all_expect(16'h4002, expected, "edge-time pointer");
+    for (int back = 0; back <= 3; back++) begin
       int entry;
       entry = (pointer - back) & 255;
-      fetch_expect(7, 16'h3000 + 16'(entry * 2), edge_store[6][entry][31:0], "edge-time entry, low half");
-      fetch_expect(7, 16'h3000 + 16'(entry * 2 + 1), edge_store[6][entry][63:32], "edge-time entry, high half");
+      for (int c = 0; c < 8; c++) expected[c] = edge_store[c][entry][31:0];
+      fetch_all_expect(16'h3000 + 16'(entry * 2), expected, "edge-time entry, low half");
+      for (int c = 0; c < 8; c++) expected[c] = edge_store[c][entry][63:32];
+      fetch_all_expect(16'h3000 + 16'(entry * 2 + 1), expected, "edge-time entry, high half");
     end
-    fetch_expect(7, 16'h3000 + 16'(pointer * 2), edge_store[6][pointer][31:0], "oldest edge-time entry");
-    newest = edge_store[6][(pointer - 1) & 255];
-    start_traffic();
-    wait_core(30);
-    quiet();
-    wait_core(30);
-    fetch_expect(7, 16'h4002, 32'(pointer), "edge-time pointer while frozen");
-    fetch_expect(7, 16'h3000 + 16'(((pointer - 1) & 255) * 2), newest[31:0], "newest entry while frozen");
-    ring_write(7, REG_EDGE_CTRL, 32'h0);
-    wait_configured(9'h080);
-    edge_hold[6] = 1'b0;
-    fetch_refused(7, 16'h3000, 1'b0, "edge-time read while not frozen");
-    start_traffic();
-    wait_core(25);
-    quiet();
-    wait_core(30);
-    fetch_expect(7, 16'h4002, 32'(edge_count[6] & 255), "edge-time pointer after more traffic");
-    summary(mark, "buffers: edge-time buffer frozen, read back against the reference, and running again");
+    for (int c = 0; c < 8; c++) newest[c] = edge_store[c][(pointer - 1) & 255];
+    push_blocks(1000, 20);
+    wait_core(60);
+    same_for_all(expected, 32'(pointer));
+    fetch_all_expect(16'h4002, expected, "edge-time pointer while frozen");
+    for (int c = 0; c < 8; c++) expected[c] = newest[c][31:0];
+    fetch_all_expect(16'h3000 + 16'(((pointer - 1) & 255) * 2), expected, "newest entry while frozen");
+    for (int c = 0; c < 8; c++) batch_add(1 + c, 1'b1, REG_EDGE_CTRL, 32'h0, '1);
+    batch_run("EDGE_CTRL");
+    wait_configured(9'h1FE);
+    edge_hold = '0;
+    fetch_all_refused(16'h3000, 1'b0, "edge-time read while not frozen");
+    push_blocks(1100, 10);
+    wait_core(50);
+    same_for_all(expected, 32'(edge_count[0] & 255));
+    fetch_all_expect(16'h4002, expected, "edge-time pointer after more traffic");
+    summary(mark, "buffers: every edge-time buffer frozen, read back against the reference, and running again");
   endtask

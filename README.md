@@ -44,13 +44,25 @@ below).
 | SLVT share | at most 25% | partition 9.1% routed, top 10.0% after the tree | scripts/targets.py |
 | Scan chains | 4 a partition, 2 at the top, within 10% | 34 chains of 1,300 to 1,314 flops (ratio 1.011) | runs 11, top-scan; scripts/chains.py |
 | Static IR drop | 0.5% in the partition, 2.5% at the top | partition 1.23% (open) | signoff, run 14 |
-| Coverage | 90% of lines and branches | 99.5% lines, 97.6% branches | signoff, run 14 |
-| Mutants | 26 of 30, and 14 of 20 in control | 23 of 30 (open), 20 of 20 | signoff mutants |
+| Coverage | 90% of lines and branches | partition 100% lines, 99.5% branches; top 99.9% lines, 99.2% branches | signoff coverage on the bench of commit 'Sharper bench tests' |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30, 20 of 20 in control; top 26 of 30, 18 of 20 in control | signoff mutants on the same bench |
 | Partition DRC and LVS | clean | clean | signoff, run 14 |
 | Partition power | | 70.9 mW on the workload (55.4 mW of it macros) | signoff, run 14 |
 
 The partition holds more cells than planned: the FIR correction alone is about
 2,000 cells a tap, and four taps are the fewest the specification allows.
+
+## Surviving mutants
+
+Each level's mutant run leaves four survivors; each needs a sharper test, and none has
+one yet. Partition: a bit of the FIR product register stuck at 0 (rtl/jtf_fir.sv), the
+BIST error OR of odd bits stuck at 0 and the BIST pattern's complement bit inverted
+(rtl/chan_bist.sv), and a collar input register bit stuck at 1 in the edge buffer
+(rtl/mem_collar_1rw.sv). Top: a collar fold bit inverted in test mode
+(rtl/mem_collar_1r1w.sv), a BIST write enable bit stuck at 1 (rtl/chan_bist.sv), the
+configuration acknowledge stuck at 0 (rtl/cfg_xfer.sv) and the lane gate's reset stuck
+inactive (rtl/lane_select.sv); in the control set, the configuration request stuck at 1
+and the restart's hold-off stuck at 0 (rtl/cfg_xfer.sv).
 
 ## RTL freeze
 
@@ -84,7 +96,7 @@ and does not contain.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command (about 30 minutes): model tests, sign-off of lock, design, bench and mutants at both levels, the four-state check, partition synthesis, global placement and scan, top synthesis, early sign-off of both levels, and the floorplan and chain checks |
+| `bash .ci/run` | the test command (about 30 minutes): model tests, sign-off of lock, design, bench, mutants and coverage at both levels, the four-state check, partition synthesis, global placement and scan, top synthesis, early sign-off of both levels, and the floorplan and chain checks |
 | `make place-cdr_channel` | the partition through detailed placement |
 | `make place-groyne_cdr` | the top through detailed placement |
 | `make final-cdr_channel`, `make final-groyne_cdr` | each level to GDS, with the partition's LEF and Liberty views for the top |
