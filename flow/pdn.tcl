@@ -21,7 +21,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid
-# The macros' supplies are M4 bars across their whole width; the M5 straps above take them.
+# The macros' supplies are M4 bars across their whole width. Over each macro, M5 straps
+# at a fifth of the core pitch take them up to the M6 straps: at the core pitch alone only
+# two straps crossed a histogram bank, and its 7.7 mW dropped 1.2% of the supply.
 set masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -30,7 +32,9 @@ foreach inst [$block getInsts] {
   }
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $masters -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_MACRO_M5_PITCH) -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 write_db $::env(OUT_DIR)/pdn.odb
