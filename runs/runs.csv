@@ -32,3 +32,4 @@ top-cts,groyne_cdr,4,clock tree,24753,-23.0,-93.7,4.9,,,222614,3327
 top-route,groyne_cdr,4,global route,,-126.8,-5159.6,-4.0,0.00,,222614,
 top-route,groyne_cdr,4,global route,,-69.0,-1373.4,1.9,0.00,,222614,
 top-route,groyne_cdr,4,detailed route,,,,,,84,222614,
+15,cdr_channel,4,final,39561,67.4,0.0,3.5,,0,19316,5340

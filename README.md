@@ -43,7 +43,7 @@ below).
 | Keep-out | 55 x 55 um at the northeast corner, every layer | free of cells, rows, pins, supply and wires | scripts/targets.py |
 | SLVT share | at most 25% | partition 9.1% routed, top 10.0% after the tree | scripts/targets.py |
 | Scan chains | 4 a partition, 2 at the top, within 10% | 34 chains of 1,300 to 1,314 flops (ratio 1.011) | runs 11, top-scan; scripts/chains.py |
-| Static IR drop | 0.5% in the partition, 2.5% at the top | partition 1.23% (open) | signoff, run 14 |
+| Static IR drop | 0.5% in the partition, 2.5% at the top | partition 0.507% (open; 1.23% before the SRAM straps) | signoff ir on the final partition of run 15 |
 | Coverage | 90% of lines and branches | partition 100% lines, 99.5% branches; top 99.9% lines, 99.2% branches | signoff coverage on the bench of commit 'Sharper bench tests' |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30, 20 of 20 in control; top 26 of 30, 18 of 20 in control | signoff mutants on the same bench |
 | Partition DRC and LVS | clean | clean | signoff, run 14 |
