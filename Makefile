@@ -5,7 +5,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 DESIGNS := cdr_channel

@@ -45,6 +45,6 @@ cdr_channel_SRAM_TAP_DELAY := 30
 cdr_channel_HOLD_MARGIN := 10
 
 # power grid
-cdr_channel_PDN_M5_PITCH := 5.4
+cdr_channel_PDN_M5_PITCH := 4.32
 cdr_channel_PDN_M6_PITCH := 5.4
 cdr_channel_PDN_MACRO_M5_PITCH := 1.08
