@@ -12,19 +12,37 @@ module fakeram_256x128 (
   reg         stuck_fault;
   reg         address_fault;
 
+  // Each dot-separated part of the pattern is looked for in order, after the
+  // previous one, because a netlist flattens the path below the partition into
+  // one escaped name that the gate-level build renames.
   function automatic bit contains(input string text, input string pattern);
-    for (int start = 0; start + pattern.len() <= text.len(); start++) begin
-      if (text.substr(start, start + pattern.len() - 1) == pattern) begin
-        return 1'b1;
+    int from;
+    int first;
+    from = 0;
+    first = 0;
+    for (int last = 0; last <= pattern.len(); last++) begin
+      if (last == pattern.len() || pattern[last] == ".") begin
+        string part;
+        bit found;
+        part = pattern.substr(first, last - 1);
+        found = 1'b0;
+        for (int start = from; !found && start + part.len() <= text.len(); start++) begin
+          if (text.substr(start, start + part.len() - 1) == part) begin
+            found = 1'b1;
+            from = start + part.len();
+          end
+        end
+        if (!found) return 1'b0;
+        first = last + 1;
       end
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   // Fault selection
   // +bist_fault=stuck:<name> holds bit 0 of every read word at 1, and
   // +bist_fault=addr:<name> copies every write to address 1 into address 0, in
-  // each instance whose path contains <name>.
+  // each instance whose path holds the parts of <name> in order.
   initial begin
     string fault;
     string path;

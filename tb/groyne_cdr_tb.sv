@@ -158,6 +158,7 @@ module groyne_cdr_tb;
   packet_t ring_rx [$];
   logic [15:0] ring_stray [$];
   bit stray_watch;
+  bit ring_watch;
   int rx_phase;
   packet_t rx_now;
 
@@ -167,7 +168,11 @@ module groyne_cdr_tb;
     end else begin
       {ring_in_frame, ring_in} <= '0;
     end
-    if (ring_out_frame === 1'b1) begin
+    // The nodes keep their power-up state until the first ring reset has passed the
+    // synchronizer and the reset tree, so ring_out is read only from its release.
+    if (!ring_watch) begin
+      rx_phase = 0;
+    end else if (ring_out_frame === 1'b1) begin
       if (rx_phase != 0) error($sformatf("ring header %h inside a packet", ring_out));
       rx_now.head = ring_out;
       rx_phase = 1;
@@ -1049,6 +1054,7 @@ module groyne_cdr_tb;
     ring_tx.delete();
     ring_rx.delete();
     rx_phase = 0;
+    ring_watch = 1'b1;
     model = new();
     wait_ring(10);
     for (int c = 0; c < 8; c++) begin
@@ -1331,6 +1337,7 @@ module groyne_cdr_tb;
     scan_en = 1'b0;
     scan_in = '0;
     stray_watch = 1'b0;
+    ring_watch = 1'b0;
     rx_phase = 0;
     requests_made = 0;
     requests_served = 0;

@@ -415,14 +415,21 @@
     // The same in test_mode, where the collars bypass their macros
     mark = errors;
     check_on = 1'b0;
-    same_always = 1'b1;
+    same_check = 1'b0;
     test_mode = 1'b1;
-    wait_core(200);
+
+    // The bypass registers load only in test_mode and have no reset, so the first
+    // delay-line word read through them is their power-up state. The comparison
+    // starts once that word has left the record pipeline.
+    wait_core(16);
+    same_check = 1'b1;
+    same_always = 1'b1;
+    wait_core(184);
     quiet();
     wait_core(40);
     test_mode = 1'b0;
     same_always = 1'b0;
-    $display("%0d of 240 cycles in test_mode carry non-zero records", same_busy);
+    $display("%0d of 224 cycles in test_mode carry non-zero records", same_busy);
     if (same_busy < 50) error("records in test_mode carry too little to compare");
     core_reset_idle();
     start_traffic();
