@@ -364,6 +364,7 @@ module groyne_cdr
   lane_select u_lane_select (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .rst_lane_n(rst_core_sync_n),
     .cfg_lane  (cfg_lane),
     .edge_in   (chan_edge),
     .lane_rise (lane_rise),

@@ -8,6 +8,9 @@ module lane_select
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  // The partitions' own reset copies, equal to rst_n every cycle: each lane gate sits
+  // above its partition, beside that copy, rather than 600 um from the shared one.
+  input  logic [CHANNELS-1:0]             rst_lane_n,
   input  logic [2:0]                      cfg_lane,
   // The block valid bit and the zero bits of each slot carry nothing the loop needs.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -31,7 +34,7 @@ module lane_select
         logic        selected;
         slot = edge_in[c*(EDGE_W+1) + 16*k + 2 +: 14];
         selected = cfg_lane == 3'(c);
-        if (!rst_n) begin
+        if (!rst_lane_n[c]) begin
           gate_rise_q[c][k] <= 1'b0;
         end else begin
           gate_rise_q[c][k] <= selected & slot[13] & slot[12];

@@ -31,12 +31,14 @@ set row_height 0.27
 set trunk_y [expr {floor(($strip_bottom + [$core yMax] / double($dbu)) / 2.0 / $row_height) * $row_height}]
 set repeater_span 120.0
 
+# Each new net takes a suffix: a net named like an instance makes sta read its SPEF
+# nodes (name:8) as that instance's pins, and leaves the net without parasitics.
 proc place_buffer {name x y input} {
   set inst [odb::dbInst_create $::block $::buffer_master $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -225,7 +227,7 @@ proc delay_chain {inst stages} {
   set load [$output getNet]
   lassign [$inst getLocation] x y
   $output disconnect
-  set net [odb::dbNet_create $::block [$inst getName]_delay[incr ::chain_count]]
+  set net [odb::dbNet_create $::block [$inst getName]_delay[incr ::chain_count]_net]
   $net setSigType CLOCK
   $output connect $net
   for {set stage 1} {$stage <= $stages} {incr stage} {
@@ -234,7 +236,7 @@ proc delay_chain {inst stages} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     if {$stage < $stages} {
-      set net [odb::dbNet_create $::block [$buffer getName]]
+      set net [odb::dbNet_create $::block [$buffer getName]_net]
       $net setSigType CLOCK
       [$buffer findITerm Y] connect $net
     } else {

@@ -33,9 +33,21 @@ slack_line "global route"
 # repair on the routed estimate
 # Incremental global routing during repair stopped with GRT-0229 (an edge usage of
 # 65535); the repaired placement is routed again from the start instead.
-repair_design
+# The global-route estimate read the long strip-wide nets well under their extracted
+# slew (a reset fan-out at 0.95 ns against 0.32), so repair aims a third under the limits.
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+
+# Shift hold is repaired again here: extracted after routing, scan hops between leaves
+# missed it by up to 89 ps, where the tree's estimate had left 10 ps.
+unset_case_analysis [get_ports {scan_in[*]}]
+unset_path_exceptions -from [get_clocks clk_core] -to [get_clocks clk_ring]
+unset_path_exceptions -from [get_clocks clk_ring] -to [get_clocks clk_core]
+read_sdc $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+read_sdc $::env(SDC)
+unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
 global_connect
 detailed_placement
 check_placement
