@@ -14,7 +14,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 MODES = ["func", "shift", "bist"]
 CORNERS = ["slow", "fast"]
 PARTITIONS = [f"u_chan{index}" for index in range(8)]
-PHYSICAL_CELLS = "TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L"
+PHYSICAL_CELLS = "TAPCELL_ASAP7_75t_L " + " ".join(f"FILLER_ASAP7_75t_{vt} FILLERxp5_ASAP7_75t_{vt}" for vt in ("L", "R", "SL"))
 UNCONSTRAINED = 1e20
 TIMEOUT = 1800
 

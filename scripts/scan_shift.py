@@ -19,7 +19,7 @@ STUB_FLOPS = 1
 STUB_INVERTS = False
 # newest first: the chains must stand in the database that is read
 STAGES = ["final/final.odb", "route/route.odb", "cts/cts.odb", "place/place.odb", "scan/scan.odb"]
-PHYSICAL_CELLS = "TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L"
+PHYSICAL_CELLS = "TAPCELL_ASAP7_75t_L " + " ".join(f"FILLER_ASAP7_75t_{vt} FILLERxp5_ASAP7_75t_{vt}" for vt in ("L", "R", "SL"))
 MARKER = "1111000011001010"
 MARGIN = 200
 TIMEOUT = 1800
