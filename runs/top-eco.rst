@@ -42,8 +42,9 @@ assigned tracks to every net again, ran into the kept wires, and stopped::
 Decision
 --------
 
-Neither way was kept, and the stage was removed from the flow. The routing stage now
-repairs hold with a margin of 40 ps instead of 10, which covers the gap between the
-global-route estimate and extraction (18 ps at FF), and repairs shift-mode hold there
-as well, which only the clock-tree stage did before (shift hops were 89 ps short at FF
-after extraction).
+Neither way was kept, and the stage was removed from the flow. A routing stage that
+repaired hold, in both modes, with a margin of 40 ps instead of 10 stopped with
+RSZ-0060 after 5,787 hold buffers; with 25 ps and 40% of the cells allowed as buffers
+it had not finished hold repair after 25 minutes and was stopped. The hold misses stay
+open (``runs/top-final.rst``). The next step is a tree whose balance holds once
+routed, for instance with its trunk routed first, rather than more hold buffers.

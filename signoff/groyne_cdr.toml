@@ -59,3 +59,49 @@ name = "scan_out*"
 modes = ["func", "bist"]
 output_ns = [0.0, 1.6]
 load_ff = 5
+
+# scan at the top
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own two chains are stitched after placement; scan_out[32] and scan_out[33] are tied to 0 in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lock-up latches where a top chain passes from clk_core to clk_ring flops"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_done_core_reg", "bist_fail_core_reg", "cfg_valid_reg", "u_regs.u_config.ack_q_reg", "u_regs.u_config.req_q_reg", "u_regs.u_fetch.ack_q_reg", "u_regs.u_fetch.active_q_reg", "u_regs.u_fetch.req_q_reg"]
+reason = "BIST status, the configured flag and the four-phase requests and acknowledges of the top register node, each through a two-flop cdc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.u_sync.meta_reg"]
+reason = "the ring reset input enters through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.u_sync.meta_reg"]
+reason = "the core reset input enters through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n_reg"]
+reason = "the top's core reset copy is synchronized into clk_ring for refusals and the resend, as in each partition"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_sync_n[*]_reg"]
+to = ["u_chan*.rst_core_sync_n"]
+reason = "each partition synchronizes its core reset copy into clk_ring itself, through a two-flop synchronizer that the partition's own sign-off checks as a reset crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_config.launch_config_q[*]_reg", "u_regs.u_config.launch_command_q[*]_reg", "u_regs.u_fetch.launch_addr_q[*]_reg", "u_regs.u_fetch.launch_write_q_reg", "u_regs.u_fetch.result_rdata_q[*]_reg", "u_regs.u_fetch.result_refused_q_reg"]
+reason = "bundle registers held stable while the four-phase request is up; the receiving side samples them only after its synchronized request or acknowledge"

@@ -37,17 +37,7 @@ slack_line "global route"
 # slew (a reset fan-out at 0.95 ns against 0.32), so repair aims a third under the limits.
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-
-# Shift hold is repaired again here: extracted after routing, scan hops between leaves
-# missed it by up to 89 ps, where the tree's estimate had left 10 ps.
-unset_case_analysis [get_ports {scan_in[*]}]
-unset_path_exceptions -from [get_clocks clk_core] -to [get_clocks clk_ring]
-unset_path_exceptions -from [get_clocks clk_ring] -to [get_clocks clk_core]
-read_sdc $::env(SHIFT_SDC)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-read_sdc $::env(SDC)
-unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect
 detailed_placement
 check_placement
