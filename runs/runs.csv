@@ -34,7 +34,7 @@ top-route,groyne_cdr,4,global route,,-69.0,-1373.4,1.9,0.00,,222614,
 top-route,groyne_cdr,4,detailed route,,,,,,84,222614,
 15,cdr_channel,4,final,39561,67.4,0.0,3.5,,0,19316,5340
 16,cdr_channel,4,final,39492,61.6,0.0,3.3,0.00,0,19316,5335
-top-final,groyne_cdr,4,detailed placement,21661,-72.7,-338.9,44.0,,,228159,
-top-final,groyne_cdr,4,clock tree,,-85.7,-1516.4,7.9,,,228159,
-top-final,groyne_cdr,4,global route,,-108.4,-5677.9,-0.2,0.00,,228159,
-top-final,groyne_cdr,4,final,,-158.5,-10758.1,-17.8,0.00,0,228159,
+top-final,groyne_cdr,4,detailed placement,21661,-72.7,-338.9,44.0,,,225547,
+top-final,groyne_cdr,4,clock tree,,-85.7,-1516.4,7.9,,,225547,
+top-final,groyne_cdr,4,global route,,-108.4,-5677.9,-0.2,0.00,,225547,
+top-final,groyne_cdr,4,final,25181,-158.5,-10758.1,-17.8,0.00,0,225547,3392

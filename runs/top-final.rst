@@ -97,6 +97,11 @@ hold, shift, FF          6.1 ps       -89.1 ps
 clock nets extracted     all but 414  all
 =======================  ===========  ================
 
+The worst setup path is no longer the phase detector but the broadcast into the far
+partition, ``bc_dev[11]_reg`` to ``u_chan7/bc_dev[11]`` (-158.5 ps): 760 ps of data across
+the strip through five repeaters of BUFx2 to BUFx6f, launched 336 ps after the partition
+pin's clock. The broadcast leaf's 100 ps lead did not survive routing.
+
 The hold misses come from the clock tree: extracted, the top's registers spread further
 than the tree's estimate, by up to 80 ps between scan neighbours on different leaves, and
 the routing stage repaired hold on the estimate with a 10 ps margin, in the functional

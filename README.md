@@ -12,42 +12,50 @@ filters the broadcast phase through its own jitter-transfer FIR and emits one
 
 ![routed channel partition](runs/layout-cdr_channel.png)
 
-The routed channel partition (run 13): capture buffers at the south, histogram
+The routed channel partition (run 16): capture buffers at the south, histogram
 banks at the north, the delay line and the edge-time buffer between them on the
 two side edges.
 
-The design is **not signed off**. The partition is routed to GDS (core
-99.36 x 194.40 um, 52.6% utilization) and has had a full sign-off run, which
-passed placement, grid, routing, DRC, LVS, clocks, electrical checks, coverage,
-structure, crossings, equivalence and functional timing at every corner; it
-misses its IR-drop share and shift-mode timing, among others. The top is built
-through scan and its clock tree, but its detailed routing stalled on M3 shorts
-under the supply via stacks, so it has no GDS and no sign-off run yet. Every
-open item is listed with its figure in `signoff/pending`. The RTL is frozen (see
-below).
+![routed top](runs/layout-groyne_cdr.png)
+
+The routed top (run top-final): eight partitions in a row, the top's logic in the
+strip along the north edge, and the PLL keep-out in the northeast corner.
+
+The design is **not signed off**. Both levels are routed to GDS and have had a full
+sign-off run in every mode. The partition (die 103.68 x 198.72 um, 20,603 um2, 52.1%
+utilization) passes every check but its IR-drop share, which it misses by 0.005 points
+on VSS. The top (die 978.05 x 233.28 um, 228,159 um2, 74.6% utilization with the
+partitions) routes without router markers and passes LVS, but fails its IR-drop share
+(14.2% against 2.5%), M7 width rules under its supply stacks, clock port skew and slew,
+and two slew and one capacitance limit. It misses setup by 158 ps on the broadcast into
+the far partition and hold by up to 89 ps, because its clock tree spreads further once
+routed than the tree's estimate. Every open item is listed with its figure
+in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, clk_core 888.89 ps at SS, 5% OCV, 27 ps | no negative slack | partition +16.8 ps (func and bist, extracted); top -69.0 ps at global route (open) | signoff, run 14; run top-route |
-| Hold at FF, 8 ps | no negative slack | partition +5.4 ps (func) | signoff, run 14 |
-| Placed setup slack of the top at SS | no worse than -44 ps | -4.1 ps | run top-scan |
+| Setup, clk_core 888.89 ps at SS, 5% OCV, 27 ps | no negative slack | partition +61.6 ps (func and bist), +515 ps (shift); top -158.5 ps (func and bist), +813 ps (shift) (open) (open) | signoff, run 16; signoff, run top-final |
+| Hold at FF, 8 ps | no negative slack | partition +3.3 ps (func and bist), +2.6 ps (shift); top -17.8 ps (func and bist), -89.1 ps (shift) (open) (open) | signoff, run 16; signoff, run top-final |
+| Flat timing across both levels | no negative slack | hold -109.6 ps at SS, -77.1 ps at FF (open); setup not relied on | scripts/flat_timing.py, runs/checks-final.rst |
+| Placed setup slack of the top at SS | no worse than -44 ps | -72.7 ps | run top-final |
 | Throughput | 1 block and 4 edges a channel a cycle | 1.0 and 4.0 | bench run workload |
-| Phase broadcast | at most 12 cycles, equal in all channels | 11 cycles in every channel | specification; bench run lanes |
+| Phase broadcast | at most 12 cycles, equal in all channels | 11 register stages from every partition to every partition | scripts/targets.py; bench run lanes |
 | BIST run | under 40,000 cycles | 10,273 cycles | bench run bist |
-| Partition cells | about 26,000 (TAPS 4 to 12) | 35,615 synthesized, 34,967 placed with TAPS 4 | runs 01, 06 |
-| Top cells | about 14,500 | 17,586 synthesized, 21,662 placed | run top-scan |
-| Partition outline | rectangle, at most 2:1, 53% | 99.36 x 194.40 um core (1.96:1), 52.6% | run 13 |
+| Partition cells | about 26,000 (TAPS 4 to 12) | 35,501 synthesized, 39,492 routed with TAPS 4 | run 16 |
+| Top cells | about 14,500 | 17,312 synthesized, 21,661 placed | run top-final |
+| Partition outline | rectangle, at most 2:1, 53% | 103.68 x 198.72 um die (1.92:1), 52.1% | run 16; scripts/targets.py |
 | Channels between partitions | at most 12 um | 10.37 um | scripts/targets.py |
 | Keep-out | 55 x 55 um at the northeast corner, every layer | free of cells, rows, pins, supply and wires | scripts/targets.py |
-| SLVT share | at most 25% | partition 9.1% routed, top 10.0% after the tree | scripts/targets.py |
-| Scan chains | 4 a partition, 2 at the top, within 10% | 34 chains of 1,300 to 1,314 flops (ratio 1.011) | runs 11, top-scan; scripts/chains.py |
-| Static IR drop | 0.5% in the partition, 2.5% at the top | partition 0.507% (open; 1.23% before the SRAM straps) | signoff ir on the final partition of run 15 |
-| Coverage | 90% of lines and branches | partition 100% lines, 99.5% branches; top 99.9% lines, 99.2% branches | signoff coverage on the bench of commit 'Sharper bench tests' |
+| Routing and power layers | partition M1 to M6; top signals M1 to M7, power on M8 and M9 | partition M1 to M6; top signals M2 to M7, power on M5, M6, M8 and M9 (open) | scripts/targets.py |
+| SLVT share | at most 25% | partition 10.7%, top 12.7%, routed | scripts/targets.py |
+| Scan chains | 4 a partition, 2 at the top, within 10% | 34 chains of 1,301 to 1,314 flops (ratio 1.010), each shifted in simulation | scripts/chains.py, scripts/scan_shift.py |
+| Static IR drop | 0.5% in the partition, 2.5% at the top | partition 0.505% on VSS (open); top 14.2% on VDD, 13.6% on VSS (open) | signoff, run 16; signoff, run top-final |
+| Coverage | 90% of lines and branches | partition 100% lines, 99.5% branches; top 99.9% lines, 99.2% branches | signoff coverage on the bench of commit 9f2e72d |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30, 20 of 20 in control; top 26 of 30, 18 of 20 in control | signoff mutants on the same bench |
-| Partition DRC and LVS | clean | clean | signoff, run 14 |
-| Partition power | | 70.9 mW on the workload (55.4 mW of it macros) | signoff, run 14 |
+| DRC and LVS | clean | partition clean; top LVS clean, DRC 293 markers of M7.W.2 in the sampled windows (open) | signoff, run 16; signoff, run top-final |
+| Power | | partition 70.75 mW on the workload at TT; top 578.2 mW, of which 566.0 mW in the eight partitions | signoff, run 16; signoff, run top-final |
 
 The partition holds more cells than planned: the FIR correction alone is about
 2,000 cells a tap, and four taps are the fewest the specification allows.
@@ -66,9 +74,13 @@ and the restart's hold-off stuck at 0 (rtl/cfg_xfer.sv).
 
 ## RTL freeze
 
-The RTL is frozen at commit f437c27 ("Set TAPS to 4"), the RTL of the routed
-partition and of the top's scan and clock-tree runs. After it, an RTL change
-needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit f437c27 ("Set TAPS to 4"). One change followed, for a
+reason from a report: in commit 2b8cbad the lane gate registers take their partition's
+own reset copy, which equals the shared one in every cycle, because the shared copy's
+600 um fan-out was the worst path of the top at global route (`runs/top-route.rst`).
+The RTL is frozen at commit 2b8cbad, the RTL of both routed levels. An RTL change
+after it needs a reason from a report, a review or a failing test. A change to the
+phase detector's stages was tried and rejected (`runs/top-pd-stage.rst`).
 
 ## Layout of the repository
 
