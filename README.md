@@ -60,6 +60,19 @@ in `signoff/pending`. The RTL is frozen (see below).
 The partition holds more cells than planned: the FIR correction alone is about
 2,000 cells a tap, and four taps are the fewest the specification allows.
 
+## Known weaknesses
+
+- The lanes test compares the partitions' records in test mode only from the 17th
+  cycle after `test_mode` rises, because the collars' bypass registers have no reset
+  (`runs/17-gatesim-bench.rst`). The first 16 cycles are not compared.
+- Flat timing reads the phase detector's setup 184 ps better than the top alone and
+  sign-off do; the cause was not found, so its setup figure is not relied on.
+- The top's IR drop (14.2%) was read once and is not yet diagnosed.
+- Repair on the extracted top was tried twice and dropped (`runs/top-eco.rst`); the top's
+  hold misses need a clock tree that keeps its balance once routed.
+- The partition's last full sign-off run ended FAIL on a pending row that had become
+  stale; the row was removed and the run was not repeated.
+
 ## Surviving mutants
 
 Each level's mutant run leaves four survivors; each needs a sharper test, and none has
