@@ -1,5 +1,5 @@
-# Top: threshold swaps, then clock delay at registers that still miss, on the
-# extracted layout after the ECO
+# Top: threshold swaps, slew repair on the extracted wires, then clock delay at
+# registers that still miss, on the extracted layout after the ECO
 # A cell and its faster-threshold twin share one footprint and the same pins, so a swap
 # needs no legalisation and no routing, and the extracted parasitics stay exact. The
 # ECO's repairs read rebuffered nets from placement estimates, which the extraction
@@ -143,6 +143,73 @@ set_clock_uncertainty -setup [expr {27 + $::env(ECO_PARTITION_SETUP)}] [get_pins
 set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
 slack_line "functional"
 set block [ord::get_db_block]
+
+# cells and connectivity before the last changes
+proc terminals {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+proc cell_key {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [terminals $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_key $inst]
+}
+
+# slew on the extracted wires
+# The ECO stage repairs slew on the nets that it rebuilds from placement estimates, and
+# the extraction after routing then read up to 0.375 ns at SS on three pins against the
+# limit of 0.32 ns (t17; 0.328 ns on two pins in t10 and t11). Here every net that the
+# extraction holds keeps its extracted parasitics, so repair_design reads those pins as
+# sign-off does; a net that it rebuilds is estimated from its placement, with 5% of
+# margin. Estimates made before the edits would stop the repairs (EST-0104), so they
+# come first and the extraction replaces them.
+source $::env(RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+set_max_transition 320 [current_design]
+# The test inputs are constants under case analysis in every mode, so that no repair
+# so far has buffered their nets to the partitions' pins, which the views give no
+# limit: in trial t18 the extraction read 41 such pins over 320 ps at SS, up to
+# 3.66 ns at u_chan7/test_mode. They are free here while the repair runs.
+unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
+set slew_before [sta::max_slew_violation_count]
+puts "slew: pins over their limit on the extraction"
+report_check_types -max_slew -max_capacitance -violators
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+repair_design -slew_margin 5 -cap_margin 5
+set slew_new 0
+set slew_resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr slew_new
+  } elseif {[dict get $cells_before $name] ne [cell_key $inst]} {
+    incr slew_resized
+  }
+}
+puts $report "slew: $slew_before pins over the limit on the extraction; repair_design: $slew_new new cells,\
+  $slew_resized resized; [sta::max_slew_violation_count] left on its estimates"
+read_sdc $::env(SDC)
+unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
+set_clock_uncertainty -setup [expr {27 + $::env(ECO_PARTITION_SETUP)}] [get_pins u_chan*/clk_core]
+set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
+slack_line "slew"
+shift_constraints
+slack_line "slew, shift"
+read_sdc $::env(SDC)
+unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
+set_clock_uncertainty -setup [expr {27 + $::env(ECO_PARTITION_SETUP)}] [get_pins u_chan*/clk_core]
+set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
+
+# the registers to delay (above)
 set targets {}
 # the ends' endpoints and slacks first: a pin's slack query frees the paths found
 set misses {}
@@ -167,21 +234,12 @@ foreach miss $misses {
     lappend targets [sta::sta_to_db_inst $inst]
   }
 }
-if {[llength $targets]} {
-  source $::env(RC_TCL)
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-  set_wire_rc -clock -layer M5
-  proc terminals {net} {
-    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-  }
-  set nets_before [dict create]
-  foreach net [$block getNets] {
-    dict set nets_before [$net getName] [terminals $net]
-  }
-  set cells_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] 1
-  }
+if {![llength $targets]} {
+  puts $report "skew: no register delayed"
+}
+
+# legalisation and routing of the new and resized cells
+if {$slew_new || $slew_resized || [llength $targets]} {
   remove_fillers
   set delay_master [[ord::get_db] findMaster $skew_cell]
   set index 0
@@ -198,7 +256,9 @@ if {[llength $targets]} {
     $clock_pin connect $output
   }
   foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -210,6 +270,18 @@ if {[llength $targets]} {
     }
   }
   check_placement
+  set changed_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst]} continue
+    lappend changed_insts $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets_before [$net getName] moved
+      }
+    }
+  }
   set changed 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -221,15 +293,10 @@ if {[llength $targets]} {
     }
     incr changed
   }
-  puts $report "skew: $index delay cells, $changed nets routed again"
+  puts $report "route: $slew_new slew cells, $slew_resized resized, $index delay cells; [llength $changed_insts]\
+    cells placed and $changed nets routed again"
   flush $report
   global_route -congestion_iterations 100
-  set changed_insts {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]]} {
-      lappend changed_insts $inst
-    }
-  }
   source flow/top/reroute.tcl
   route_changed $changed_insts $::env(OUT_DIR)/skew_drc.rpt $report
   filler_placement $::env(FILL_CELLS)
@@ -241,9 +308,9 @@ if {[llength $targets]} {
     set violations [regexp -all -line {^violation type} [read $handle]]
     close $handle
   }
-  puts $report "skew: router violations: $violations"
+  puts $report "route: router violations: $violations"
 } else {
-  puts $report "skew: no register delayed"
+  puts $report "route: no cell changed"
 }
 close $report
 write_db $::env(OUT_DIR)/eco.odb
