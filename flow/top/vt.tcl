@@ -1,5 +1,5 @@
-# Top: threshold swaps, slew repair on the extracted wires, then clock delay at
-# registers that still miss, on the extracted layout after the ECO
+# Top: threshold swaps, slew and hold repair on the extracted wires, then clock delay
+# at registers that still miss, on the extracted layout after the ECO
 # A cell and its faster-threshold twin share one footprint and the same pins, so a swap
 # needs no legalisation and no routing, and the extracted parasitics stay exact. The
 # ECO's repairs read rebuffered nets from placement estimates, which the extraction
@@ -202,8 +202,27 @@ unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
 set_clock_uncertainty -setup [expr {27 + $::env(ECO_PARTITION_SETUP)}] [get_pins u_chan*/clk_core]
 set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
 slack_line "slew"
+
+# hold on the extracted wires
+# The ECO stage repairs hold with the nets that it rebuilds on placement estimates, and
+# its router's retry then rerouted some 20,000 nets: in the clean run t18 the extraction
+# read -11.0 ps at FF on 6 endpoints (u_lane_select.group_pos_q[0][81]_reg to
+# lane_pos[33]_reg) in every mode, and sign-off failed hold. The same repair here reads
+# the extracted wires, in the functional mode and in shift, with hold_margin ps to spare
+# for the estimates of the nets that it rebuilds.
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+slack_line "hold"
 shift_constraints
-slack_line "slew, shift"
+repair_timing -hold -hold_margin $hold_margin
+slack_line "hold, shift"
+set hold_new [expr {-$slew_new}]
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    incr hold_new
+  }
+}
+puts $report "hold: $hold_new new cells"
 read_sdc $::env(SDC)
 unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
 set_clock_uncertainty -setup [expr {27 + $::env(ECO_PARTITION_SETUP)}] [get_pins u_chan*/clk_core]
@@ -239,7 +258,7 @@ if {![llength $targets]} {
 }
 
 # legalisation and routing of the new and resized cells
-if {$slew_new || $slew_resized || [llength $targets]} {
+if {$slew_new || $slew_resized || $hold_new || [llength $targets]} {
   remove_fillers
   set delay_master [[ord::get_db] findMaster $skew_cell]
   set index 0
@@ -293,7 +312,8 @@ if {$slew_new || $slew_resized || [llength $targets]} {
     }
     incr changed
   }
-  puts $report "route: $slew_new slew cells, $slew_resized resized, $index delay cells; [llength $changed_insts]\
+  puts $report "route: $slew_new slew cells, $slew_resized resized, $hold_new hold cells, $index delay cells;\
+    [llength $changed_insts]\
     cells placed and $changed nets routed again"
   flush $report
   global_route -congestion_iterations 100
