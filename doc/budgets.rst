@@ -547,13 +547,12 @@ slack of that interface, as far as the views of run p3 are right. None of the
 worst paths in the table passes through an SRAM, whose typical-only views the
 partition widens by a 10% derate.
 
-The table below holds the figures of runs p3 and t10. In the later ``make
-signoff`` run (Release run: make signoff at both levels) partition p4 repeats p3,
-and top t17 meets setup (+5.9 ps at SS) and hold (+1.2 ps at FF) in every mode,
-clock slew (51.7 ps at TT) and port skew; its IR figures are 4.11% and 4.21% as the
+The table below holds the figures of runs p3 and t10. In the clean ``make signoff``
+of release commit 1a5dad4, partition p6 repeats p3, and top t19 meets setup (+5.6 ps
+at SS) and hold (+10.1 ps at FF) in every mode, clock slew (51.9 ps at TT), port skew
+and the slew limit (0.3199 ns at worst); its IR figures are 4.11% and 4.21% as the
 tool reads them and 1.40% and 2.24% with the current spread, and flat timing passes
-in every mode (setup +5.86 ps at SS, hold +1.23 ps at FF). The slew limit misses on
-3 pins of the top (0.375 ns at worst).
+in every mode (setup +5.6 ps at SS, hold +3.1 ps at FF).
 
 .. list-table:: Budgets against runs p3 and t10
    :header-rows: 1

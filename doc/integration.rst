@@ -3,9 +3,10 @@ Integration notes
 
 groyne-cdr is delivered as one hard macro, ``groyne_cdr``, that contains its
 eight ``cdr_channel`` partitions. These notes give what the chip integration
-needs. The figures come from the final layouts of this release, partition run
-p3 and top run t10, and from their sign-off runs (Third full sign-off of both
-levels). The partition is signed off and the top is not (section Sign-off).
+needs. The pin, clock and port figures come from partition run p3 and top run
+t10 (Third full sign-off of both levels), whose floorplan and pins the
+release run p6 and t19 keep; section Sign-off gives the release run's figures. The
+partition is signed off and the top is not (section Sign-off).
 
 Pins and edges
 --------------
@@ -210,40 +211,40 @@ exist yet.
 Sign-off
 --------
 
-The partition is signed off. The sign-off of run p4 ends SIGNOFF PASS, with
+The figures here are from the clean ``make signoff`` of release commit 1a5dad4
+(runs p6 and t19).
+
+The partition is signed off. The sign-off of run p6 ends SIGNOFF PASS, with
 29 checks passed and the rest not applicable. Its IR drop meets the share of
 0.5% (0.454% on VDD and 0.451% on VSS), and its timing meets every mode and
-corner (setup +64.1 ps at SS, hold +3.1 ps at FF). p4 repeats p3's figures.
+corner (setup +64.1 ps at SS, hold +3.1 ps at FF).
 
-The top is not signed off. The sign-off of run t17, in the same ``make signoff``
-run (Release run: make signoff at both levels), passes 25 checks, among them
-slack in every mode and corner (setup +5.9 ps at SS, hold +1.2 ps at FF), clocks
-(clock slew 51.7 ps at TT, port skew), DRC, LVS, equivalence, crossings,
+The top is not signed off. The sign-off of run t19 passes 28 checks, among them
+slack in every mode and corner (setup +5.6 ps at SS, hold +10.1 ps at FF), clocks
+(clock slew 51.9 ps at TT, port skew), DRC, LVS, equivalence, crossings,
 gate-level simulation, coverage, mutants and the levels check, which finds the
-partition signed off. The run ended SIGNOFF FAIL because two pending rows, for
-slack and clocks, had nothing left to hold; with them removed the same build ends
-SIGNOFF OPEN, with 27 checks passed. The open items stand with their figures in
-``signoff/pending``:
+partition signed off. It ended SIGNOFF FAIL on electrical only because the check's
+pending row had nothing left under it: every slew, capacitance and fanout item
+passed (worst slew 0.3199 ns against 0.32 ns at SS), and the same check without the
+row passes. The open item stands with its figures in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Item
-     - State in run t17
+     - State in run t19
    * - top IR drop
      - 4.11% on VDD at ``u_chan4`` and 4.21% on VSS at ``u_chan2`` against
        2.5%, with each partition's whole current entering at one node at its
        centre, a limit of the sign-off tool's solver. With the current spread
        along the pins, 1.40% on VDD and 2.24% on VSS, which passes
        (``scripts/ir_spread.py``).
-   * - top electrical
-     - slew 0.375 ns against 0.32 ns at SS on ``place7228/A`` and 0.329 ns on
-       ``bc_dev[105]_reg/D`` (3 pins at SS, 1 at TT and FF)
 
-Flat timing, a project check, passes in every mode: setup +5.86 ps at SS and
-hold +1.23 ps at FF in func and bist, and setup +821.0 ps and hold +1.23 ps in
-shift, each time on a path of the top's own.
+Flat timing, a project check, passes in every mode: setup +5.6 ps at SS and
+hold +3.1 ps at FF in func and bist, and setup +821.4 ps and hold +3.1 ps in
+shift (run t19). The worst setup path is the top's own; the worst hold path lies
+inside ``u_chan1`` and reads as in the partition alone.
 Sign-off does not judge flat timing, the partition's Liberty views
 against its layout, or whether the two levels' budgets match. Port budgets
 compares the budgets with both runs. The SRAMs are the platform's fakeram

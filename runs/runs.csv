@@ -82,3 +82,17 @@ t17,groyne_cdr,4,route,,-20.4,-130.6,11.1,,0,222452,
 t17,groyne_cdr,4,eco,,-8.2,-13.3,11.1,,199,222452,
 t17,groyne_cdr,4,threshold swaps,,-20.7,-161.6,1.2,,0,222452,
 t17,groyne_cdr,4,final,31216,5.9,0.0,1.2,0.00,0,222452,3892.5
+p5,cdr_channel,4,final,39499,64.1,0.0,3.1,0.00,0,19316,5335
+t18,groyne_cdr,4,global route,,-33.1,-666.7,7.1,0.00,,222452,
+t18,groyne_cdr,4,route,,-18.5,-139.2,11.0,,0,222452,
+t18,groyne_cdr,4,eco,,-8.1,-13.2,11.0,,218,222452,
+t18,groyne_cdr,4,threshold swaps,,-14.1,-58.9,-11.0,,0,222452,
+t18,groyne_cdr,4,final,31200,5.9,0.0,-11.0,0.00,0,222452,3891.2
+t18c,groyne_cdr,4,threshold swaps,,-14.1,-58.9,5.1,,0,222452,
+t18c,groyne_cdr,4,final,,4.4,0.0,1.1,,,222452,
+p6,cdr_channel,4,final,39499,64.1,0.0,3.1,0.00,0,19316,5335
+t19,groyne_cdr,4,global route,,-33.1,-666.7,7.1,0.00,,222452,
+t19,groyne_cdr,4,route,,-20.4,-130.6,11.1,,0,222452,
+t19,groyne_cdr,4,eco,,-8.2,-13.3,11.1,,199,222452,
+t19,groyne_cdr,4,threshold swaps,,-17.7,-98.5,5.2,,0,222452,
+t19,groyne_cdr,4,final,31345,5.6,0.0,10.1,0.00,0,222452,3933.4

@@ -12,60 +12,64 @@ filters the broadcast phase through its own jitter-transfer FIR and emits one
 
 <img src="runs/layout-groyne_cdr.png" alt="routed top" width="720">
 
-The routed top (run t17): eight partitions in a row, the top's logic in the strip
+The routed top (run t19): eight partitions in a row, the top's logic in the strip
 along the north edge, and the PLL keep-out in the northeast corner. The routed
-partition of run p4 is in `runs/layout-cdr_channel.png`.
+partition (run p6, the same layout as p4) is in `runs/layout-cdr_channel.png`.
 
-**The partition is signed off; the top is not.** Both levels come from one `make
-signoff` run (the run record "Release run: make signoff at both levels"). The partition
-(run p4, die 103.68 x 198.72 um, 52.1% utilization) ends SIGNOFF PASS. The top (run
-t17, die 964.66 x 233.28 um, 8.64 um channels) meets timing in every mode and corner
-(setup +5.9 ps at SS, hold +1.2 ps at FF), clock slew and port skew, and passes DRC
-(0 markers), LVS, the levels check and 24 more checks. It is open on two items:
-slew at SS on 3 pins (worst 0.375 ns against 0.32 ns), its IR share as the sign-off
-tool reads it (a `tool:` row: the tool's solver feeds each partition's whole current
-in at one node at the partition's centre; with the current spread along the
-partitions' pins the same solver reads 1.40% on VDD and 2.24% on VSS, which pass,
-`scripts/ir_spread.py`). In the `make signoff` run it ended SIGNOFF FAIL, because
-two pending rows (slack, clocks) had nothing left to hold (its record check, still
-against t11's figures, was open); with the rows brought up to date the same build
-ends SIGNOFF OPEN (27 passed; open: ir, electrical), and its figures are recorded. Flat timing across both
-levels passes in every mode. Every
-open item is listed with its figure in `signoff/pending`.
+**Release 1.0 is commit 1a5dad4.** A `make signoff` of a clean checkout of 1a5dad4,
+with an empty build folder and nothing changed while it ran (the run record "Clean run
+of 71f266d (partition p5, top t18), and slew and hold repair on the extracted wires",
+section The release run), gave every figure below. Its verdicts:
 
-Release 1.0 is not declared. The run that gave these figures started as a clean
-checkout of commit 2a90203 and was moved forward to commit b20459c while it ran, with
-make rerunning only the stages whose inputs changed (the run record names each step);
-no single clean `make signoff` of b20459c has been run, and the top is not signed off.
+- **Partition `cdr_channel` (run p6): SIGNOFF PASS**, 29 checks passed. Die 103.68 x
+  198.72 um, 52.1% utilization.
+- **Top `groyne_cdr` (run t19): SIGNOFF FAIL, not signed off.** 28 checks passed,
+  among them slack in every mode and corner (setup +5.6 ps at SS, hold +10.1 ps at
+  FF), clocks, DRC (0 markers), LVS and the levels check. It failed on electrical only
+  because that check's pending row had nothing left under it: every electrical item
+  passed (worst slew 0.3199 ns against 0.32 ns), and the row is removed after the
+  release; sign-off's electrical check run again on the same build without the row
+  passes, 19 of 19. The top stays open on its IR share as the sign-off tool reads it
+  (4.11% on VDD and 4.21% on VSS against 2.5%), a `tool:` row: the tool's solver feeds
+  each partition's whole current in at one node at the partition's centre; with the
+  current spread along the partitions' pins the same solver reads 1.40% on VDD and
+  2.24% on VSS, which pass (`scripts/ir_spread.py`).
+
+The project's own checks in the same run all passed: chains, scan shift (also through
+the final top netlist with the final partition netlists inside), flat timing across
+both levels in every mode (setup +5.6 ps at SS, hold +3.1 ps at FF), the targets, the
+four-state reset check and the IR spread check. `make signoff` itself exited with
+status 2, since the top's sign-off step failed. The open item is listed with its
+figures in `signoff/pending`. The top is not signed off, so `signoff run --release`
+was not run.
 
 ## Targets and results
 
-Partition figures are from run p4 and the top's from run t17, both from the `make
-signoff` run of the run record "Release run: make signoff at both levels", at commit
-b20459c.
+Partition figures are from run p6 and the top's from run t19, both from the clean
+`make signoff` of release commit 1a5dad4.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, clk_core 888.89 ps at SS, 5% OCV, 27 ps | no negative slack | partition +64.1 ps (func and bist), +520.9 ps (shift); top +5.9 ps (func and bist), +821.0 ps (shift) | signoff, p4; signoff, t17 |
-| Hold at FF, 8 ps | no negative slack | partition +3.1 ps (every mode); top +1.2 ps (every mode) | signoff, p4; signoff, t17 |
-| Flat timing across both levels | no negative slack | setup +5.86 ps at SS, hold +1.23 ps at FF (func and bist); shift setup +821.0 ps, hold +1.23 ps | scripts/flat_timing.py on p4 and t17 |
+| Setup, clk_core 888.89 ps at SS, 5% OCV, 27 ps | no negative slack | partition +64.1 ps (func and bist), +520.9 ps (shift); top +5.6 ps (func and bist), +821.4 ps (shift) | signoff, p6; signoff, t19 |
+| Hold at FF, 8 ps | no negative slack | partition +3.1 ps (every mode); top +10.1 ps (every mode) | signoff, p6; signoff, t19 |
+| Flat timing across both levels | no negative slack | setup +5.6 ps at SS, hold +3.1 ps at FF (func and bist); shift setup +821.4 ps, hold +3.1 ps | scripts/flat_timing.py on p6 and t19 |
 | Throughput | 1 block and 4 edges a channel a cycle | 1.0 and 4.0 | bench run workload |
-| Phase broadcast | at most 12 cycles, equal in all channels | 11 register stages from every partition to every partition | scripts/targets.py on t17; bench run lanes |
+| Phase broadcast | at most 12 cycles, equal in all channels | 11 register stages from every partition to every partition | scripts/targets.py on t19; bench run lanes |
 | BIST run | under 40,000 cycles | 10,273 cycles; a fault in each macro type is reported with its partition and macro, also on the final netlists | bench runs bist, bist_stuck, bist_addr; signoff gatesim |
-| Partition cells | about 26,000 (TAPS 4 to 12) | 35,501 synthesized, 37,210 placed with TAPS 4 | p4 |
-| Top cells | about 14,500 | 17,792 synthesized, 31,216 placed | t17 |
-| Partition outline | rectangle, at most 2:1, 53% | 103.68 x 198.72 um die (1.92:1), 52.1% | p4; scripts/targets.py |
+| Partition cells | about 26,000 (TAPS 4 to 12) | 35,501 synthesized, 37,210 placed with TAPS 4 | p6 |
+| Top cells | about 14,500 | 17,792 synthesized, 31,345 placed | t19 |
+| Partition outline | rectangle, at most 2:1, 53% | 103.68 x 198.72 um die (1.92:1), 52.1% | p6; scripts/targets.py |
 | Channels between partitions | at most 12 um | 8.64 um | scripts/targets.py |
 | Keep-out | 55 x 55 um at the northeast corner, every layer | free of cells, rows, pins, supply and wires | scripts/targets.py |
 | Routing and power layers | partition M1 to M6; top signals M1 to M7, power on M8 and M9 | partition M1 to M6; top signals M2 to M7, straps on M8 and M9, rails on M1 and M2 | scripts/targets.py |
-| Clock slew and port skew | 60 ps at TT; 5% of the period or 30 ps | partition 18.5 ps; top 51.7 ps; port skew met at both levels | signoff, p4; signoff, t17 |
-| Slew and capacitance | Liberty's limits | partition met; top 3 pins over at SS, worst 0.375 ns against 0.32 ns (open) | signoff, p4; signoff, t17 |
+| Clock slew and port skew | 60 ps at TT; 5% of the period or 30 ps | partition 18.5 ps; top 51.9 ps; port skew met at both levels | signoff, p6; signoff, t19 |
+| Slew and capacitance | Liberty's limits | partition met; top met, worst 0.3199 ns at SS | signoff, p6; signoff, t19 |
 | Scan chains | 4 a partition, 2 at the top, within 10% | 34 chains of 1,301 to 1,353 flops (ratio 1.040), each shifted in simulation, also through the final top netlist with the partitions' final netlists inside | scripts/chains.py, scripts/scan_shift.py |
-| Static IR drop | 0.5% in the partition, 2.5% at the top, 3% together | partition 0.454% on VDD, 0.451% on VSS; top 4.11% and 4.21% as the tool reads it (open, `tool:`), 1.40% and 2.24% with the partitions' current spread along their pins, 2.69% together on VSS | signoff, p4; signoff, t17; scripts/ir_spread.py on t17 |
+| Static IR drop | 0.5% in the partition, 2.5% at the top, 3% together | partition 0.454% on VDD, 0.451% on VSS; top 4.11% and 4.21% as the tool reads it (open, `tool:`), 1.40% and 2.24% with the partitions' current spread along their pins, 2.69% together on VSS | signoff, p6; signoff, t19; scripts/ir_spread.py on t19 |
 | Coverage | 90% of lines and branches | partition 100% lines, 99.5% branches; top 99.9% lines, 99.2% branches | signoff coverage |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 of 30, 20 of 20 in control; top 29 of 30, 20 of 20 in control | signoff mutants |
-| DRC and LVS | clean | partition clean; top clean | signoff, p4; signoff, t17 |
-| Power | | partition 70.76 mW on the workload at TT; top 578.3 mW, of which 566.1 mW in the eight partitions | signoff, p4; signoff, t17 |
+| DRC and LVS | clean | partition clean; top clean | signoff, p6; signoff, t19 |
+| Power | | partition 70.76 mW on the workload at TT; top 578.3 mW, of which 566.1 mW in the eight partitions | signoff, p6; signoff, t19 |
 
 The partition holds more cells than planned: the FIR correction alone is about
 2,000 cells a tap, and four taps are the fewest the specification allows.
@@ -85,15 +89,25 @@ The partition holds more cells than planned: the FIR correction alone is about
   the views themselves still leave both out (the run record "Top: the ECO stage's
   estimates, a slew limit on the partitions' pins, threshold swaps, and flat timing's
   port reference").
-- The ECO stage's repairs time rebuilt nets on placement estimates, which the
-  extraction after routing moved by 9 to 36 ps in the trials; the threshold swaps and
-  the clock delay step after a second extraction make up the rest. In t17 the ECO's
-  detailed route stopped on a pin without an access point (DRT-1231), and its retry
-  rerouted 20,299 nets after the repairs had been timed; the 3 slew misses are likely
-  from that, not traced.
-- The top's figures come from a `make signoff` run that was moved forward from commit
-  2a90203 to b20459c while it ran (the run record "Release run: make signoff at both
-  levels"); no single clean run of b20459c exists.
+- The ECO stage's repairs time rebuilt nets on placement estimates, and its detailed
+  route stops on a pin without an access point (DRT-1231 on
+  `u_bist_ctrl.signature[4][10]_reg/SE` in t17, t18 and t19), after which its retry
+  reroutes some 20,000 nets, nearly the whole strip, after the repairs have been timed.
+  The threshold stage then repairs slew and hold on the extracted wires and swaps
+  thresholds for setup; what the estimates of its own few rebuilt nets miss is left
+  (in t18c its 5 ps hold margin came out as 1.1 ps). The top's worst slew in t19 is
+  0.3199 ns against 0.32 ns, at `_18702_/D`. The run record "Clean run of
+  71f266d (partition p5, top t18), and slew and hold repair on the extracted wires"
+  gives the figures.
+- The top's detailed route at eight threads does not repeat exactly: t17 and t18, from
+  the same inputs, read -20.4 and -18.5 ps of setup at SS once routed, and t18 had a
+  hold miss of -11.0 ps at FF that t17 did not; t19 repeated t17's routing to the digit. Another `make signoff` can move the
+  top's figures by a few ps.
+- The partitions' test inputs (`test_mode`, `scan_en`, `scan_in`) are constants under
+  case analysis in every mode of the top's constraints, and the views give their pins
+  no transition limit, so sign-off does not judge their slew. Until the threshold
+  stage's slew repair lifted the case analysis, no repair had buffered their nets: t18
+  read up to 3.66 ns at `u_chan7/test_mode`.
 - The placer keeps the broadcast stage's two copies near the middle of the row
   (t10: x = 265 to 469 um and 378 to 518 um) rather than over the halves they feed,
   so the end partitions get the least slack on the broadcast.
