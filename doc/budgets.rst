@@ -4,9 +4,9 @@ Port budgets
 Each ``cdr_channel`` partition is timed alone against delays at its pins, and the
 top is then timed with the partition's Liberty views in place of its layout. The
 budgets below are where the two levels meet. Sign-off checks each level against
-its own constraints and does not compare the two, so this document derives every
-budget from the top's floorplan and clock tree and lists, for each, the figures
-that show it met or missed.
+its own constraints and does not compare the two, so each budget is derived here
+from the top's floorplan and clock tree and checked against what the routed top
+delivers.
 
 Every budget counts from the mean clock arrival over the registers of the level
 that owns the constraint. The constraints take that point from the sign-off
@@ -17,9 +17,9 @@ after the partition's registers, on average, see the launching edge. Sign-off
 also holds the registers on port paths within 5% of the period (44.4 ps for
 ``clk_core``) of that mean.
 
-The figures come from the final layouts of this release, partition run p3 (M6
-straps at 2.7 um) and top run t10, and from their sign-off runs and project
-checks, recorded in Third full sign-off of both levels.
+The figures come from the release run, partition run p7 (M6 straps at 2.7 um)
+and top run t20, and from their sign-off runs and project checks (Release run
+of 032d70b), unless a figure names another run.
 
 Clocks and latency
 ------------------
@@ -70,7 +70,7 @@ strip's supply drop. ``clk_ring`` aims no earlier than ``clk_core``, because in
 shift both clocks come from one tester clock and a ring tree ahead of the core
 tree puts every synchronizer crossing under hold repair.
 
-In run t10 the trees came out as follows (tree stage's log, placement
+In run t20 the trees came out as follows (tree stage's log, placement
 parasitics, SS)::
 
     cts: clk_core trunk with 24 leaves, 2390 registers, 8 partition pins
@@ -82,7 +82,7 @@ The 24 ``clk_core`` leaves are the 14 fourth-level leaves that have registers
 near them, the broadcast and loop leaves and the eight record leaves. The
 broadcast leaf reached 191 ps of its 250 ps lead in this estimate. Hung on a
 third-level node it arrives at 702 ps, and a chain can delay a leaf but not
-advance it. In sign-off the BIST command registers are clocked 132 to 166 ps
+advance it. In sign-off the BIST command registers are clocked 122.2 to 177.3 ps
 ahead of the top's ``clk_core`` mean at SS (latency table below). The flow does
 not report how many chain stages each leaf and partition pin received.
 
@@ -104,14 +104,17 @@ at the pin, and no transition limit. Without a limit of its own the top neither
 repaired nor checked the slew at the partition's pins, and in t10 it reached
 577 ps at ``u_chan7/bc_phase[21]`` and 4.4 ns on the far partitions' ``scan_en``
 and ``test_mode``, where the cells behind the pins are characterized to 320 ps. A
-150 ps limit in the views broke the top's routing stage in a trial run (Top: an
+150 ps limit in the views broke the top's routing stage in trial t13 (Top: an
 ECO stage on the extracted layout, and the shift exception, section The partition
-pins' transition). The top's ECO stage now reads run-time copies of the views
+pins' transition (t13)). The top's ECO stage now reads run-time copies of the views
 whose 249 data inputs carry an 80 ps limit, and repairs to it on the extracted
 layout (Top: the ECO stage's estimates, a slew limit on the partitions' pins,
 threshold swaps, and flat timing's port reference). That limit is the top's
 transition budget at the partition's data pins. The scan and test controls,
-constant in the functional mode, are outside it. Within a limit the slew still
+constant in the functional mode, are outside it. The threshold stage lifts their
+case analysis and repairs their nets to the cells' 320 ps instead (Clean run of
+71f266d (partition p5, top t18), and slew and hold repair on the extracted wires,
+section The threshold stage's repairs). Within a limit the slew still
 costs the partition's first cells delay that the scalar arcs leave out, and the
 partition's 5% derates are not in the arcs either: at a 150 ps limit flat timing
 read 40 ps more from ``u_chan7/bc_phase[21]`` to its register, at 99.9 ps of
@@ -119,7 +122,7 @@ slew, than the partition read alone from an ideal edge (trial t14). The ECO
 stage therefore repairs paths captured in a partition with 60 ps more setup
 uncertainty than the top's own, and 16 ps more hold uncertainty.
 
-.. list-table:: Clock tree paths in the views of run p3 (rise, ps, no derate)
+.. list-table:: Clock tree paths in the views of run p7 (rise, ps, no derate)
    :header-rows: 1
 
    * - Clock pin
@@ -154,51 +157,53 @@ arrivals of the top's register groups that drive the partitions.
      - SS
      - TT
      - FF
-   * - partition, ``clk_core`` mean, run p3
+   * - partition, ``clk_core`` mean, run p7
      - 282.9
      - 206.0
      - 164.9
-   * - partition, ``clk_ring`` mean, run p3
+   * - partition, ``clk_ring`` mean, run p7
      - 145.8
      - 104.9
      - 81.7
-   * - top, ``clk_core`` mean, run t10
-     - 812.8
-     - 626.3
-     - 517.2
-   * - top, ``clk_ring`` mean, run t10
-     - 931.3
-     - 727.0
-     - 606.2
-   * - top broadcast copy ``side[0]``, run t10
-     - 817.5 to 836.2
-     - 628.5 to 644.1
-     - 517.6 to 531.6
-   * - top broadcast copy ``side[1]``, run t10
-     - 807.9 to 832.1
-     - 623.7 to 640.7
-     - 515.8 to 528.5
-   * - top BIST command (``bist_cmd``, broadcast leaf), run t10
-     - 647.1 to 680.7
-     - 508.3 to 540.9
-     - 427.6 to 459.8
-   * - top records (``tie_data``, ``tie_valid``), run t10
-     - 770.0 to 825.4
-     - 588.2 to 635.5
-     - 482.2 to 524.0
+   * - top, ``clk_core`` mean, run t20
+     - 807.0
+     - 620.1
+     - 511.1
+   * - top, ``clk_ring`` mean, run t20
+     - 935.3
+     - 729.7
+     - 608.1
+   * - top broadcast copy ``side[0]``, run t20
+     - 808.4 to 832.4
+     - 617.4 to 639.4
+     - 506.2 to 526.8
+   * - top broadcast copy ``side[1]``, run t20
+     - 800.7 to 828.6
+     - 615.7 to 636.1
+     - 507.3 to 523.7
+   * - top BIST command (``bist_cmd``, broadcast leaf), run t20
+     - 629.7 to 684.8
+     - 491.8 to 536.5
+     - 412.2 to 450.5
+   * - top records (``tie_data``, ``tie_valid``), run t20
+     - 773.9 to 820.0
+     - 590.1 to 628.9
+     - 483.3 to 517.7
 
 The two levels' means do not add up directly. The partition's means count from
 the input of its BUFx2 model, and sign-off reads neither the top's arrivals at the
 partitions' clock pins nor the partitions' registers in place. In the tree
-stage's estimate (placement parasitics, SS) the partition pins see ``clk_core``
+stage's estimate after its repairs (``build/groyne_cdr/cts/report.txt`` of run
+t20, placement parasitics, SS) the partition pins see ``clk_core``
 at 628.4 to 640.8 ps and ``clk_ring`` at 783.9 to 793.3 ps, and the balancing
 put the partitions' latest ``clk_core`` registers at 893.1 ps against leaf means
 of 882.6 to 902.0 ps, so the two levels were aimed at the same point. The
-routed top came out differently. In sign-off its ``clk_ring`` mean lies 118.5 ps
+routed top came out differently. In sign-off its ``clk_ring`` mean lies 128.3 ps
 after its ``clk_core`` mean at SS, where the tree stage's estimate had them
-12.8 ps apart (897.9 and 885.1 ps after repair). The flat timing check reads
-the partitions' ``clk_ring`` pins 250 to 290 ps after their ``clk_core`` pins
-(Third full sign-off of both levels, section Timing).
+12.8 ps apart (897.9 and 885.1 ps after repair). On the extracted top at SS
+(``make pin-arrival``, section Figures), the partitions' ``clk_core`` pins see
+their latest edge at 505.8 to 566.8 ps and their ``clk_ring`` pins at 788.7 to
+835.6 ps, 261 to 283 ps later, with ``u_chan7`` the earliest for both clocks.
 
 None of this is part of a budget. A later top clock helps the partitions'
 outputs into the top at setup and costs them hold, and it costs the broadcast
@@ -316,58 +321,69 @@ The 500 ps was derived for a single stage at the middle of the strip, up to four
 partition pitches (449 um) and about 515 um of wire from the farthest partition
 pins. A copy placed over the middle of its own four partitions would be at most
 two pitches (225 um) from its farthest pin, so the same budget leaves the
-broadcast more room, while the BIST command still crosses half the row. The
-minimum is 30 ps in func and bist and 0 ps in shift, and no derivation of the
-30 ps is recorded.
+broadcast more room, while the BIST command still crosses half the row.
 
-In run t10 the view-based timing of the top gives these setup slacks at SS
+The minimum is 30 ps in func and bist and 0 ps in shift. It assumes a top
+register clocked at the top's mean edge, so that at least a flop's
+clock-to-output at FF lies between the mean and the data at the pin, and the
+partition needs less hold padding on its pins. The routed top does not keep
+that assumption. The BIST command registers stand on the broadcast leaf, 61 to
+99 ps ahead of the mean at FF (latency table), and the broadcast
+copies spread around the mean. The earliest BIST command data reach the
+partition pins 48.5 ps before the top's mean at FF, and the earliest broadcast
+data 6.5 ps after it (section Figures). The interface
+still meets hold end to end, because the partitions' pin registers are clocked
+late enough. The top's hold check through the views reads +27.9 ps for the BIST
+command and +85.1 ps for the broadcast at FF, and flat timing meets hold on
+every path into the partitions.
+
+In run t20 the view-based timing of the top gives these setup slacks at SS
 into each partition's pin registers:
 
-.. list-table:: Setup at SS into the partitions' pin registers, run t10 (ps)
+.. list-table:: Setup at SS into the partitions' pin registers, run t20 (ps)
    :header-rows: 1
 
    * - Partition
      - Broadcast
      - BIST command
    * - ``u_chan0``
-     - +51.1
-     - +222.9
+     - +49.5
+     - +237.5
    * - ``u_chan1``
-     - +97.5
-     - +269.7
+     - +104.9
+     - +294.6
    * - ``u_chan2``
-     - +220.6
-     - +428.7
+     - +228.6
+     - +425.6
    * - ``u_chan3``
-     - +366.4
-     - +540.7
+     - +340.4
+     - +540.3
    * - ``u_chan4``
-     - +311.0
-     - +375.5
+     - +348.5
+     - +401.8
    * - ``u_chan5``
-     - +184.0
-     - +262.4
+     - +213.1
+     - +315.1
    * - ``u_chan6``
-     - +43.4
-     - +90.7
+     - +113.9
+     - +163.7
    * - ``u_chan7``
-     - -1.5
-     - +26.0
+     - +53.7
+     - +80.1
 
-The broadcast misses at one pin of ``u_chan7`` (``bc_dev[14]``) and meets
-everywhere else, and the BIST command meets everywhere. The slack is largest at
-``u_chan3`` and ``u_chan4`` and smallest at the ends of the row, because the placer
-kept both copies near the middle of the row, next to the loop that feeds them,
-rather than over their own halves. In t10 the ``side[0]`` registers lie at x = 265
-to 469 um and the ``side[1]`` registers at 378 to 518 um.
+Both meet at every partition. The slack is largest at ``u_chan3`` and
+``u_chan4`` and smallest at the ends of the row, because the placer kept both
+copies near the middle of the row, next to the loop that feeds them, rather than
+over their own halves. In t20 the ``side[0]`` registers lie at x = 265 to 469 um
+and the ``side[1]`` registers at 378 to 518 um, as in every run since t10.
 
-The flat timing check, which clocks the partitions' own registers from the
-top's extracted tree, misses the same paths by 113.0 ps at SS
-(``bc_phase[117]_reg`` of ``side[1]`` to ``u_chan7/phase_pin_q[21]_reg``, 48
-endpoints). On that path the copy is clocked at 869.0 ps and the pin register
-in ``u_chan7`` at 671.4 ps, both with the derates. The partition's input view is
-therefore optimistic for the pins that reach ``phase_pin_q``, and the cause has
-not been traced (Third full sign-off of both levels, section Timing).
+The broadcast reaches the end partitions' pins up to 600.8 ps after the top's
+mean at SS (``u_chan0/bc_freq[14]``), 100.8 ps over the partition's 500 ps, and
+the BIST command 522.3 ps (``u_chan7/bist_cmd[11]``). The partition's own slack on these
+pins, 94.5 to 141.8 ps at 500 ps, takes up the difference, so the interface
+meets setup end to end. Flat timing, which clocks the partitions' own registers
+from the top's extracted tree, meets it as well. Its worst setup path, +4.3 ps,
+lies in the top's phase detector.
 
 Records, edge stream and BIST errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,9 +429,10 @@ pin sees a faster edge than the partition was timed with.
 Top budgets
 -----------
 
-The top's port budgets are fixed for the chip and locked in
-``signoff/groyne_cdr.limits.toml``. They count from the mean arrival over the
-top's registers, given in the latency table.
+The top's port budgets are fixed for the chip. The specification's limits
+(``signoff/groyne_cdr.limits.toml``) hold every one except the 1.6 ns on
+``scan_out`` outside shift, which ``signoff/groyne_cdr.toml`` adds. They count
+from the mean arrival over the top's registers, given in the latency table.
 
 .. list-table:: Top port delays (ps)
    :header-rows: 1
@@ -543,139 +560,183 @@ sign-off report's.
 The partition side times the partition alone against its budget. The top side
 times the top with the partition's views, so a top figure at a partition pin
 includes the partition's own path to its pin register and is the end-to-end
-slack of that interface, as far as the views of run p3 are right. None of the
+slack of that interface, as far as the views of run p7 are right. None of the
 worst paths in the table passes through an SRAM, whose typical-only views the
 partition widens by a 10% derate.
 
-The table below holds the figures of runs p3 and t10. In the clean ``make signoff``
-of release commit 1a5dad4, partition p6 repeats p3, and top t19 meets setup (+5.6 ps
-at SS) and hold (+10.1 ps at FF) in every mode, clock slew (51.9 ps at TT), port skew
-and the slew limit (0.3199 ns at worst); its IR figures are 4.11% and 4.21% as the
-tool reads them and 1.40% and 2.24% with the current spread, and flat timing passes
-in every mode (setup +5.6 ps at SS, hold +3.1 ps at FF).
-
-.. list-table:: Budgets against runs p3 and t10
+.. list-table:: Budgets against runs p7 and t20
    :header-rows: 1
    :widths: 26 22 22 30
 
    * - Budget
-     - Partition, run p3 (setup / hold, ps)
-     - Top, run t10 (setup / hold, ps)
+     - Partition, run p7 (setup / hold, ps)
+     - Top, run t20 (setup / hold, ps)
      - Status
    * - samples, 400 ps at the top, 430 ps at the partition
      - +179.5 / +12.9
-     - -10.8 at ``u_chan6`` / +22.6
-     - setup missed at ``u_chan6`` (2 endpoints)
+     - +46.7 at ``u_chan7`` / +25.8
+     - met end to end
    * - broadcast, 500 ps
      - +108.1 / +41.2
-     - -1.5 at ``u_chan7`` / +83.8
-     - setup missed at ``u_chan7`` (1 endpoint), and by 113.0 ps in flat
-       timing
+     - +49.5 at ``u_chan0`` / +85.1
+     - met end to end
    * - BIST command, 500 ps
      - +94.5 / +47.4
-     - +26.0 at ``u_chan7`` / +24.1
-     - met
+     - +80.1 at ``u_chan7`` / +27.9
+     - met end to end
    * - edge stream, 150 ps
      - +470.1 / +59.5
-     - not listed / +33.3
+     - not listed / +33.1
      - hold met, setup not listed
    * - TIE records, 150 ps
      - +487.4 / +57.9
-     - +54.4 / +31.5
+     - +10.5 / +30.6
      - met
    * - BIST errors, 150 ps
      - +482.1 / +50.1
-     - +245.7 / +11.3
+     - +241.2 / +20.5
      - met
    * - core reset, 200 ps
      - +85.0 / +20.7
-     - +68.5 / +83.2
+     - +119.8 / +78.9
      - met
    * - ring reset, 2 ns
      - +1619.2 / +56.6
-     - +3368.5 / +106.9
+     - +3389.0 / +106.5
      - met
    * - ring hop, 2 ns each side
      - in +1112.5 / +31.8, out +1752.5 / +64.0
-     - +2922.3 / +92.1
+     - +2905.8 / +96.2
      - met
    * - top ring ports, 1.6 ns
      -
-     - in +1377.1 / +24.7, out +1386.9 / +445.5
+     - in +1374.2 / +26.2, out +1421.6 / +414.8
      - met
    * - ``bist_done``, ``bist_fail``, 1.6 ns
      -
-     - +2238.0 / +50.1
+     - +2238.0 / +50.3
      - met
    * - ``tie_data``, ``tie_valid``, 445 ps
      -
-     - +192.7 / +12.1
+     - +165.6 / +18.5
      - met
    * - ``scan_out`` outside shift, 2 ns and 1.6 ns
      - +1765.1 / +64.6
-     - +1478.5 / +53.5
+     - +1473.8 / +55.5
      - met
    * - resets into their synchronizers, 888.89 ps
      -
-     - +821.3 / none
+     - +821.2 / none
      - met
    * - the whole level, func
      - +64.1 / +3.1
-     - -59.9 / +6.8
-     - setup missed at the top (20 endpoints)
+     - +4.4 / +1.1
+     - met
    * - shift, ``scan_in``, 5 ns and 4 ns
      - +4759.4 / +10.6
-     - +4435.2 / +41.1 (partition pins +41.4 hold)
+     - +4844.8 / +35.2 (partition pins +35.2 hold)
      - met
    * - shift, ``scan_out``, 5 ns and 4 ns
      - +4765.1 / +64.6
-     - +4953.4 / +138.4
+     - +4939.2 / +147.5
      - met
    * - shift, the whole level
      - +520.9 / +3.1
-     - +821.3 / -84.0
-     - hold missed at the top (36 endpoints)
+     - +821.2 / +1.1
+     - met
    * - clock port skew, 5% of the period or 30 ps
      - 29.2 ps at SS
-     - 42.9 ps at SS against 44.4 ps
+     - 33.1 ps at SS against 44.4 ps
      - met
    * - clock slew, 60 ps at TT
      - 18.5 ps
-     - 119.7 ps (``bist_cmd[13]_reg``, broadcast leaf, 6 pins over)
-     - missed at the top
+     - 45.3 ps (``bist_cmd[2]_reg``)
+     - met
    * - static IR drop, 0.5% and 2.5% (estimate)
      - VDD 0.454%, VSS 0.451%
      - VDD 4.11%, VSS 4.21% with each partition's current at one node, and
-       VDD 1.39%, VSS 2.21% with it spread along its pins
+       VDD 1.40%, VSS 2.23% with it spread along its pins
      - met at the partition, missed at the top as sign-off reads it
    * - flat timing across both levels
      -
-     - setup -113.0 at SS, hold -9.1 at FF, shift hold -149.4 at SS
-     - missed
+     - setup +4.3 at SS, hold +1.1 at FF, shift setup +821.2 at SS
+     - met
 
-The top's 20 functional setup misses at SS are four lane gates over
-``u_chan1`` from ``cfg_lane[1]_reg`` (worst -59.9 ps), 13 paths of the phase
-detector (-17.4 ps in its second stage, -11.3 ps from ``loop_freq`` into its
-first), the two samples into ``u_chan6`` and the one broadcast pin of
-``u_chan7``. Functional hold is met at every corner. The shift hold misses of the
-top are listed in Test description, section Scan timing.
+The partition's budgets count from its own mean clock, and the top's figures
+from the top's. To see what the top delivers against each partition budget,
+``make pin-arrival`` (``flow/top/pin_arrival.tcl``) reads the final top with
+sign-off's parasitics and the partition's views, one corner a session with the
+functional constraints, and gives the latest data arrival at each group of
+partition pins at SS and the earliest at FF, counted from the top's own mean
+register arrival (807.0 ps at SS and 511.1 ps at FF for ``clk_core``, as
+sign-off reads it). Its figures for run t20:
+
+.. list-table:: Data arrival at the partition pins after the top's mean clock, run t20 (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Pins
+     - Latest at SS
+     - Budget, max
+     - Earliest at FF
+     - Budget, min
+   * - samples
+     - 525.4 (``u_chan1/smp_data[107]``)
+     - 430
+     - 12.4
+     - 0
+   * - broadcast
+     - 600.8 (``u_chan0/bc_freq[14]``)
+     - 500
+     - 6.5
+     - 30
+   * - BIST command
+     - 522.3 (``u_chan7/bist_cmd[11]``)
+     - 500
+     - -48.5
+     - 30
+   * - core reset
+     - 191.9
+     - 200
+     - -16.7
+     - 0
+   * - ring reset (``clk_ring``)
+     - 176.0
+     - 2000
+     - -25.3
+     - 0
+   * - ring hop (``clk_ring``)
+     - 253.2
+     - 2000
+     - 1.2
+     - 0
+
+Counted this way, the top overruns the partition's maximum on the samples by
+95.4 ps, the broadcast by 100.8 ps and the BIST command by 22.3 ps. On the worst
+sample pin three hold buffers and the input buffer take 125 ps at SS, where the
+budget allows 30 ps, because the top pads the samples for the partition's hold
+at FF. The minimums on the broadcast, the BIST command and both resets are not
+kept either. Every one of these interfaces still meets end to end, in the top's
+timing through the views and in flat timing, because the partition's own slack
+takes up the overrun and its pin registers are clocked later than its budgets
+assume. Until the top delivers these budgets, or they are set to the figures
+above, neither level can sign off its side of these interfaces alone.
 
 The top's IR figure from sign-off comes from a solver that gives each partition
 one entry node at its centre, on M1 and joined to its M6 pins by a single via
 stack, so the whole partition current enters there. ``scripts/ir_spread.py``
-runs the same solver on run t10 with the current fed along the pins in pieces
-of 4.32 um, and reads 1.39% on VDD and 2.21% on VSS (Third full sign-off of
-both levels, section Clocks, power and layout). With the partition's 0.451% the
-spread figure on VSS adds to 2.66%, within the specification's 3%.
+runs the same solver on run t20 with the current fed along the pins in pieces
+of 4.32 um, and reads 1.40% on VDD and 2.23% on VSS. With the partition's 0.451%
+the spread figure on VSS adds to 2.68%, within the specification's 3%.
 
 Flat timing is ``scripts/flat_timing.py`` on the sign-off netlists and
-parasitics of p3 and t10. It reads each corner's top and partition parasitics
+parasitics of p7 and t20. It reads each corner's top and partition parasitics
 into one set and checks that every sampled net carries its level's wire before
 it reads any slack (Flat timing: both levels' parasitics in one set a corner),
-so its figures can be judged. It misses setup at SS in func and bist on the
-broadcast into ``u_chan7`` (48 endpoints), hold at FF on the samples into
-``u_chan2`` (-9.1 ps, ``smp_data[305]`` to ``blk_data[49]_reg``, 105 endpoints)
-and hold in shift inside the partitions (-149.4 ps at SS on 331 endpoints and
--122.0 ps at FF on 437, on ``u_chan7``'s fetch crossing from ``active_q_reg`` to
-``u_core_state.meta[1]_reg``). Flat setup at FF, functional hold at SS and
-shift setup are met.
+so its figures can be judged. It meets every mode. In func and bist the worst
+setup path at SS is the top's phase detector (+4.3 ps, ``loop_freq[22]_reg`` to
+``u_phase_detect.error_sum_q[2][26]_reg``), and the worst hold path at FF is the
+top's own as well (+1.1 ps, ``u_lane_select.group_pos_q[0][92]_reg`` to
+``lane_pos[44]_reg``), the same paths and figures as the top's sign-off. In shift,
+setup at SS is +821.2 ps on ``rst_ring_n`` into its synchronizer and hold is the
+same +1.1 ps at FF.

@@ -2,11 +2,9 @@ Integration notes
 =================
 
 groyne-cdr is delivered as one hard macro, ``groyne_cdr``, that contains its
-eight ``cdr_channel`` partitions. These notes give what the chip integration
-needs. The pin, clock and port figures come from partition run p3 and top run
-t10 (Third full sign-off of both levels), whose floorplan and pins the
-release run p6 and t19 keep; section Sign-off gives the release run's figures. The
-partition is signed off and the top is not (section Sign-off).
+eight ``cdr_channel`` partitions. The figures here come from the release run,
+partition run p7 and top run t20 (Release run of 032d70b). The partition is
+signed off and the top is not (section Sign-off).
 
 Pins and edges
 --------------
@@ -63,7 +61,7 @@ therefore be clocked so that their edges arrive at that mean. The constraints
 model each clock's driver as a BUFx2, and the arrivals count from an ideal edge
 at its input.
 
-.. list-table:: Mean clock arrival over the top's registers, sign-off of run t10 (ps)
+.. list-table:: Mean clock arrival over the top's registers, sign-off of run t20 (ps)
    :header-rows: 1
 
    * - Clock
@@ -71,19 +69,20 @@ at its input.
      - TT
      - FF
    * - ``clk_core``
-     - 812.8
-     - 626.3
-     - 517.2
+     - 807.0
+     - 620.1
+     - 511.1
    * - ``clk_ring``
-     - 931.3
-     - 727.0
-     - 606.2
+     - 935.3
+     - 729.7
+     - 608.1
 
 Sign-off also holds the registers on port paths within 5% of the period of the
-mean. In run t10 the 513 ``clk_core`` port registers keep within 42.9 ps of it
-at SS (``tie_data[511]`` earliest), 38.2 ps at TT and 35.0 ps at FF, against
+mean. In run t20 the 513 ``clk_core`` port registers keep within 33.1 ps of it
+at SS (``tie_data[511]`` earliest), 30.0 ps at TT and 27.8 ps at FF, against
 44.4 ps, because the record registers are clocked from one leaf over each
-partition.
+partition. The 190 ``clk_ring`` port registers keep within 46.8 ps at SS,
+against the ring's 200 ps.
 
 Resets
 ------
@@ -101,8 +100,8 @@ core reset every ring node sends its configuration to the core again, and after
 a ring reset every node sends its reset values. The bench, which is the only
 sequence simulated, starts both clocks, holds both resets low for six
 ``clk_ring`` periods, releases ``rst_ring_n`` and then ``rst_core_n`` 2.3 ns later,
-and holds a core reset alone for 20 ``clk_core`` cycles. Shorter pulses were not
-simulated.
+and in its runs holds a core reset alone for 12 to 50 ``clk_core`` cycles.
+Shorter pulses were not simulated.
 
 After the release, read ``STATUS`` of each node until it shows the core out of
 reset and configured before sending commands or fetches, which are refused
@@ -138,11 +137,11 @@ top's from the bumps with each partition's current drawn through those pins.
      - Run
    * - one partition
      - 70.76 mW
-     - p3
+     - p7
    * - top, whole macro
-     - 578.1 mW, of which 566.1 mW in the eight partitions (about 0.83 A at
+     - 578.3 mW, of which 566.1 mW in the eight partitions (about 0.83 A at
        0.7 V)
-     - t10
+     - t20
 
 These are estimates. The activity comes from a simulation without cell delays,
 so glitch power is left out, and the SRAMs' power comes only from their
@@ -158,43 +157,41 @@ Port timing
    * - Ports
      - Budget (from the mean clock arrival)
      - Reason
-     - Run t10, setup / hold
+     - Run t20, setup / hold
    * - ``smp_*``
      - input delay 400 ps, hold 0 ps
      - the demultiplexer is adjacent
-     - -10.8 / +22.6 ps
+     - +46.7 / +25.8 ps
    * - ``tie_*``
      - output delay 445 ps, hold 0 ps
      - the memory controller sits across the die
-     - +192.7 / +12.1 ps
+     - +165.6 / +18.5 ps
    * - ``ring_*``
      - 1.6 ns on ``clk_ring``
      - the control processor's register ring
-     - in +1377.1 / +24.7 ps, out +1386.9 / +445.5 ps
+     - in +1374.2 / +26.2 ps, out +1421.6 / +414.8 ps
    * - ``bist_done``, ``bist_fail``
      - 1.6 ns on ``clk_ring``
      - registered on ``clk_ring`` like the ring
-     - +2238.0 / +50.1 ps
+     - +2238.0 / +50.3 ps
    * - ``scan_out`` outside shift
      - 1.6 ns on ``clk_ring``
      - each shows a ring-domain flop
-     - +1478.5 / +53.5 ps
+     - +1473.8 / +55.5 ps
    * - ``rst_core_n``, ``rst_ring_n``
      - one ``clk_core`` period into the synchronizer
      - asynchronous
-     - +821.3 ps
+     - +821.2 ps
    * - every port in scan shift
      - 4 ns at 10 ns
      - tester timing
-     - ``scan_in`` +4435.2 / +41.1 ps, ``scan_out`` +4953.4 / +138.4 ps
+     - ``scan_in`` +4844.8 / +35.2 ps, ``scan_out`` +4939.2 / +147.5 ps
 
 Setup is read at SS and hold at FF, in the functional mode, from sign-off's
-list of timed endpoints. The partitions' own budgets are derived from the top
-floorplan in Port budgets, which also lists the figures at every partition pin.
-The samples are timed through to the partitions' pin registers, and two pins
-of ``u_chan6`` miss setup (-10.8 ps at ``smp_data[812]``). The broadcast into
-``u_chan7`` also misses at one pin (-1.5 ps), and flat timing, which times both
-levels together, misses further broadcast and sample paths.
+list of timed endpoints. The samples are timed through to the partitions' pin
+registers, and their worst setup path ends in ``u_chan7``. The partitions' own
+budgets are derived from the top floorplan in Port budgets, which also gives
+the figures at every partition pin.
 
 Test access
 -----------
@@ -211,43 +208,42 @@ exist yet.
 Sign-off
 --------
 
-The figures here are from the clean ``make signoff`` of release commit 1a5dad4
-(runs p6 and t19).
+The figures here are from the clean ``make signoff`` of release commit 032d70b
+(runs p7 and t20).
 
-The partition is signed off. The sign-off of run p6 ends SIGNOFF PASS, with
+The partition is signed off. The sign-off of run p7 ends SIGNOFF PASS, with
 29 checks passed and the rest not applicable. Its IR drop meets the share of
 0.5% (0.454% on VDD and 0.451% on VSS), and its timing meets every mode and
 corner (setup +64.1 ps at SS, hold +3.1 ps at FF).
 
-The top is not signed off. The sign-off of run t19 passes 28 checks, among them
-slack in every mode and corner (setup +5.6 ps at SS, hold +10.1 ps at FF), clocks
-(clock slew 51.9 ps at TT, port skew), DRC, LVS, equivalence, crossings,
-gate-level simulation, coverage, mutants and the levels check, which finds the
-partition signed off. It ended SIGNOFF FAIL on electrical only because the check's
-pending row had nothing left under it: every slew, capacitance and fanout item
-passed (worst slew 0.3199 ns against 0.32 ns at SS), and the same check without the
-row passes. The open item stands with its figures in ``signoff/pending``:
+The top is not signed off. The sign-off of run t20 ends SIGNOFF OPEN. It passes
+29 checks, among them slack in every mode and corner (setup +4.4 ps at SS, hold
++1.1 ps at FF), clocks (clock slew 45.3 ps at TT, port skew), electrical (worst
+slew 0.3005 ns against 0.32 ns at SS), DRC, LVS, equivalence, crossings, gate-level
+simulation, coverage, mutants and the levels check, which finds the partition
+signed off. The open item stands with its figures in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Item
-     - State in run t19
+     - State in run t20
    * - top IR drop
      - 4.11% on VDD at ``u_chan4`` and 4.21% on VSS at ``u_chan2`` against
        2.5%, with each partition's whole current entering at one node at its
        centre, a limit of the sign-off tool's solver. With the current spread
-       along the pins, 1.40% on VDD and 2.24% on VSS, which passes
+       along the pins, 1.40% on VDD and 2.23% on VSS, which passes
        (``scripts/ir_spread.py``).
 
-Flat timing, a project check, passes in every mode: setup +5.6 ps at SS and
-hold +3.1 ps at FF in func and bist, and setup +821.4 ps and hold +3.1 ps in
-shift (run t19). The worst setup path is the top's own; the worst hold path lies
-inside ``u_chan1`` and reads as in the partition alone.
-Sign-off does not judge flat timing, the partition's Liberty views
+Flat timing, a project check, passes in every mode with setup +4.3 ps at SS and
+hold +1.1 ps at FF in func and bist, and setup +821.2 ps and hold +1.1 ps in
+shift (run t20). Both worst paths are the top's own and read as in the top's
+sign-off. Sign-off does not judge flat timing, the partition's Liberty views
 against its layout, or whether the two levels' budgets match. Port budgets
-compares the budgets with both runs. The SRAMs are the platform's fakeram
-macros, with typical-only timing views that the constraints widen by a 10%
-derate, so every timing figure at or inside a partition that passes through a
-macro is an estimate, as is every power and IR figure.
+compares the budgets with both runs and shows the top overrunning three of the
+partition's input budgets while every interface meets end to end. The SRAMs are
+the platform's fakeram macros, with typical-only timing views that the
+constraints widen by a 10% derate, so every timing figure at or inside a
+partition that passes through a macro is an estimate, as is every power and IR
+figure.

@@ -5,10 +5,9 @@ groyne-cdr is tested in two ways. Every flip-flop of both levels is a scan flop
 on one of 34 chains, and the SRAMs, which scan cannot reach, are tested at speed
 by a March C- memory BIST that is started and read over the register ring. In
 scan the SRAM collars bypass their macros, so the logic on both sides of every
-macro is controllable and observable. The figures below come from the final
-layouts of this release, partition run p3 and top run t10, and from their
-sign-off runs and project checks (Third full sign-off of both levels), unless
-a section names another source.
+macro is controllable and observable. The figures below come from the release
+run, partition run p7 and top run t20, and from their sign-off runs and project
+checks (Release run of 032d70b), unless a section names another source.
 
 Scan
 ----
@@ -22,7 +21,7 @@ SDFH twin under the same name, with SE on ``scan_en``, and the chains are
 stitched by location. Each chain takes the ``clk_core`` flops first, then one
 lock-up latch, then the ``clk_ring`` flops, and ends at its ``scan_out``.
 
-.. list-table:: Chains (scan stage of runs p3 and t10)
+.. list-table:: Chains (scan stage of runs p7 and t20)
    :header-rows: 1
 
    * - Chains
@@ -57,15 +56,16 @@ lock-up latch, then the ``clk_ring`` flops, and ends at its ``scan_out``.
 The 34 chains hold 44,361 flops, 5,207 in each partition and 2,705 at the top.
 The longest has 1,353 and the shortest 1,301, a ratio of 1.040 against the
 specification's 10%. The counts come from each level's chain list, and the
-chain check (``scripts/chains.py``) confirms them on the final databases of p3
-and t10. A partition's chains run straight from the top's west pins
+chain check (``scripts/chains.py``) confirms them on the final databases of p7
+and t20. A partition's chains run straight from the top's west pins
 to the partition's scan pins on its north edge and back, with no top flop
 between them.
 
 SDFH has only a QN output, so each flop inverts the bit it shifts on. A chain
 with an even number of flops shifts out upright and one with an odd number
-inverted, so chain 3 of every partition (``scan_out[4c + 3]``) gives its pattern
-back inverted.
+inverted. Chain 3 of every partition (``scan_out[4c + 3]``, 1,301 flops) and the
+top's chain 32 (``scan_out[32]``, 1,353 flops) give their patterns back
+inverted, and the other 25 chains upright.
 
 Inside the partition each chain takes a quarter of the ``clk_core`` flops,
 sliced west to east and snaked south in 2.16 um bands, and its quarter of the
@@ -91,7 +91,7 @@ clocked by ``clk_core`` (``scan_lockup0`` to ``scan_lockup3`` in a partition,
 ``clk_core`` bit through the high half of the clock, so the first ``clk_ring``
 flop takes the right bit whichever tree arrives first, by up to half a period.
 This matters at the top, where ``clk_ring`` reaches its registers later than
-``clk_core`` (931.3 ps against 812.8 ps mean at SS, run t10).
+``clk_core`` (935.3 ps against 807.0 ps mean at SS, run t20).
 
 Test controls
 ~~~~~~~~~~~~~
@@ -164,14 +164,15 @@ Only the chains shift, so hold between the two clocks is not checked where a pat
 ends on a flop's D pin: with ``scan_en`` high every scan flop takes its scan input
 and nothing captured at D reaches a chain. The partition cuts hold between the clocks
 altogether, and the top cuts it only on paths from ``clk_core`` that end on the D pin
-of a ``clk_ring`` register, so the top's lock-up latches stay timed. A capture must therefore pulse one clock at
-a time (section Scan, below). In run t10 every shift-mode hold miss of the top (36
-endpoints, -84.0 ps at FF) was such a crossing, from ``u_regs.u_fetch.result_rdata_q``
-to ``u_regs.reg_fetch_data`` and the fetch handshake, and no SI pin missed.
+of a ``clk_ring`` register, so the top's lock-up latches stay timed. A capture must
+therefore pulse one clock at a time (section Tester procedures, Scan). Before the
+top took this cut, its shift-mode hold misses in run t10 (36 endpoints, -84.0 ps at
+FF) were all such crossings, from ``u_regs.u_fetch.result_rdata_q`` to
+``u_regs.reg_fetch_data`` and the fetch handshake, and no SI pin missed.
 
-The partition meets the shift constraints in run p3, with setup +520.9 ps at SS
-and hold +3.1 ps at FF. The top meets them in run t11, with hold +10.0 ps at FF
-(Top: an ECO stage on the extracted layout, and the shift exception).
+Both levels meet the shift constraints. The partition (run p7) has setup
++520.9 ps at SS and hold +3.1 ps at FF, and the top (run t20) setup +821.2 ps at
+SS and hold +1.1 ps at FF.
 
 Memory BIST
 -----------
@@ -180,9 +181,10 @@ Algorithm and controller
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 One controller at the top (``rtl/bist_ctrl.sv``) runs March C- on all 64 macros
-at once, over 256 addresses for each of four data backgrounds, one operation a
-cycle. The elements, backgrounds, run length and the signature polynomial are
-given in groyne-cdr specification, section Built-in self-test. A run is
+at once, over 256 addresses for each of four data backgrounds (0x0000...,
+0x5555..., 0x3333... and 0x0F0F...), one operation a cycle. The elements, run
+length and the signature polynomial are given in groyne-cdr specification,
+section Built-in self-test. A run is
 started by a ring write to the top's ``BIST_CTRL`` and ends 10,273
 ``clk_core`` cycles after the start reaches the core.
 
@@ -210,8 +212,9 @@ groyne-cdr interface, section Partition ports).
 The controller registers each partition's ``bist_err`` again and adds it into
 that partition's own 32-bit MISR, beside a golden MISR fed with zeros. Both
 compact for the 10,240 March cycles and the 32 drain cycles that empty the
-pipeline, 10,272 cycles in all, so every good signature is 0xB1BA1967. This
-value was read in the bench and recomputed from the polynomial and the seed.
+pipeline, 10,272 cycles in all, so every good signature is 0xB1BA1967. The
+bench checks the golden MISR against the value that the reference model computes
+from the polynomial and the seed.
 At the end the controller sets ``bist_done_core`` and, if any signature differs
 from the golden one, ``bist_fail_core``. Both pass a two-flop synchronizer into
 ``clk_ring`` and a register to the ``bist_done`` and ``bist_fail`` pins. A start
@@ -310,8 +313,9 @@ partition's sign-off judges.
      - 0x1223000F
 
 In both runs the partitions without a fault gave 0xB1BA1967, and every
-signature matched the model's prediction. A bench copy that expected the fault
-in the next macro of the same partition failed on every faulty partition.
+signature matched the model's prediction. The signatures are those that the
+bench prints in the top's sign-off of run t20 (``build/signoff/groyne_cdr/bench``,
+the logs of the two runs).
 
 The fault runs are RTL bench runs at both levels. The gate-level runs of the
 sign-off repeat every bench run on the synthesized and final netlists, so the
@@ -347,7 +351,8 @@ Memory BIST
    reset or not yet configured. ``bist_done`` and ``bist_fail`` fall.
 #. Wait for ``bist_done`` to rise, or poll the run state by fetch of 0x500A
    (bit 0 running, bit 1 done, bit 2 fail). In the bench ``bist_done`` rose
-   10,309 ``clk_core`` cycles (9.16 us) after the write began.
+   10,309 ``clk_core`` cycles (9.16 us) after the write began, as the ``bist``
+   run prints it.
 #. Read ``bist_fail``. Fetch 0x5009 for the cycle count (10,273), 0x5008 for the
    golden signature and 0x5000 to 0x5007 for the eight partitions' signatures,
    each of which should be 0xB1BA1967. A signature that differs names the
@@ -367,7 +372,8 @@ Scan
    constraints give each pin 4 ns of the 10 ns cycle outside the chip. The
    project's shift simulation changes inputs and samples outputs at the falling
    edge. Chains shorter than 1,353 take their bits in the last cycles of the
-   load, and chain 3 of each partition returns its pattern inverted.
+   load, and chain 3 of each partition and the top's chain 32 return their
+   patterns inverted.
 #. Capture: set ``scan_en`` low, pulse one of the two clocks, and set ``scan_en``
    high again. The shift constraints do not check hold on the crossings from
    ``clk_core`` to ``clk_ring`` (section Scan timing), so a capture must never
@@ -402,39 +408,43 @@ partitions stay RTL in those runs.
      - RTL, both levels
      - a run against traffic ends in 10,273 cycles, a second start is
        ignored, every signature equals the golden one, bins read 0 after the
-       run and records are valid again
-     - pass, sign-off of p3 and t10
+       run and records are valid again. Then, with ``test_mode`` high, every
+       edge-time buffer read returns the parity of its address, the histogram
+       banks of all partitions read back the same words, and a BIST run gives
+       one signature in all eight partitions that is not the golden one, since
+       the collars bypass the macros
+     - pass, sign-off of p7 and t20
    * - ``bist_stuck``, ``bist_addr`` (bench)
      - RTL and gate level, both levels
      - ``bist_fail`` rises, each faulty partition gives the signature predicted
        for its faulty macro and no other, and the rest give the golden one
      - pass at RTL and on the synthesized and final netlists, sign-off of
-       p3 and t10
+       p7 and t20
    * - ``lanes`` (bench)
      - RTL, both levels
-     - with ``test_mode`` high for 224 cycles, every partition gives the same
-       records, compared from the 17th cycle, and a core reset recovers
-     - pass, sign-off of p3 and t10
-   * - the other eight bench runs
+     - with ``test_mode`` high for 240 cycles, every partition gives the same
+       records in the 224 cycles from the 17th on, and a core reset recovers
+     - pass, sign-off of p7 and t20
+   * - the other seven bench runs
      - RTL, both levels
      - function, with ``test_mode`` and ``scan_en`` low
-     - pass, sign-off of p3 and t10
+     - pass, sign-off of p7 and t20
    * - all eleven runs, gate level
-     - synthesized and final netlists of p3 and of t10
+     - synthesized and final netlists of p7 and of t20
      - the BIST pipeline and the collars in the netlists, without delays
      - 22 of 22 at each level
    * - ``scripts/scan_shift.py``
-     - final netlists of p3 and t10, Icarus, flops and latches 10 ps
+     - final netlists of p7 and t20, Icarus, flops and latches 10 ps
      - a marked random pattern shifted through all chains at once with both
        clocks from one 100 MHz clock: 1,302, 1,302, 1,302 and 1,301 shifts in
-       the partition (the last inverted), 1,353 and 1,352 at the top
+       the partition (the last inverted), 1,353 (inverted) and 1,352 at the top
      - pass, all three runs
    * - ``scripts/chains.py``
-     - final databases of p3 and t10
+     - final databases of p7 and t20
      - chain count and balance, a lock-up latch at each change of clock, no
        chain ending on a synchronizer's first stage, every top scan port
        traced to its partition pin
-     - pass (Third full sign-off of both levels, section Project checks)
+     - pass (Release run of 032d70b)
 
 The shift simulation runs three times. The four partition chains are shifted on
 the partition netlist, and the 34 top chains twice, once with each partition
@@ -448,7 +458,7 @@ Flop and latch outputs switch 10 ps after their clock and every other cell has
 no delay, because a flop clocked several buffers later than its neighbour would
 otherwise take the bit just launched. Without that delay chains 32 and 33 lose
 shifts on the final top netlist (Scan shift through the nested top, section
-Race in the top's chains). On the final netlists of p3 and t10 all three runs
+Race in the top's chains). On the final netlists of p7 and t20 all three runs
 pass, the nested one with 1,353 and 1,352 shifts on chains 32 and 33.
 
 Two things were not simulated: a capture cycle, since there are no patterns,

@@ -107,7 +107,8 @@ The release run
 ``make signoff`` (``NUM_THREADS=8``) in a fresh clone of commit 1a5dad4 (the slew and
 hold repair above) with an empty build folder, from start to end without a change:
 00:25 to 02:55, 2 hours 30 minutes, beside the trials' sign-off and one CI run. This
-is the run of release 1.0. A first clean run of c0ce156 (slew repair without the hold
+was the run of release 1.0 until its top's sign-off, failed on a stale pending row,
+was replaced by the clean run of 032d70b (Release run of 032d70b). A first clean run of c0ce156 (slew repair without the hold
 repair) was stopped in the partition's routing once t18's hold miss was understood.
 
 Partition p6: SIGNOFF PASS, 29 checks passed, p4's figures to the digit (setup

@@ -96,3 +96,9 @@ t19,groyne_cdr,4,route,,-20.4,-130.6,11.1,,0,222452,
 t19,groyne_cdr,4,eco,,-8.2,-13.3,11.1,,199,222452,
 t19,groyne_cdr,4,threshold swaps,,-17.7,-98.5,5.2,,0,222452,
 t19,groyne_cdr,4,final,31345,5.6,0.0,10.1,0.00,0,222452,3933.4
+p7,cdr_channel,4,final,39499,64.1,0.0,3.1,0.00,0,19316,5335
+t20,groyne_cdr,4,global route,,-33.1,-666.7,7.1,0.00,,222452,
+t20,groyne_cdr,4,route,,-18.5,-139.2,11.0,,0,222452,
+t20,groyne_cdr,4,eco,,-8.1,-13.2,11.0,,218,222452,
+t20,groyne_cdr,4,threshold swaps,,-14.1,-58.9,5.1,,0,222452,
+t20,groyne_cdr,4,final,31341,4.4,0.0,1.1,0.00,0,222452,3932.5

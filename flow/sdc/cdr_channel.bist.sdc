@@ -65,7 +65,7 @@ set_output_delay {*}$ring -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[*]}]
 
 # ring
-# A hop joins two copies of this block across a 10 um channel: each side gets half the period.
+# A hop joins two copies of this block across a channel of at most 12 um: each side gets half the period.
 set_input_delay {*}$ring -max 2000 [get_ports {ring_in[*] ring_in_frame rst_ring_sync_n}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in[*] ring_in_frame rst_ring_sync_n}]
 set_output_delay {*}$ring -max 2000 [get_ports {ring_out[*] ring_out_frame}]

@@ -12,64 +12,60 @@ filters the broadcast phase through its own jitter-transfer FIR and emits one
 
 <img src="runs/layout-groyne_cdr.png" alt="routed top" width="720">
 
-The routed top (run t19): eight partitions in a row, the top's logic in the strip
+The routed top (run t20): eight partitions in a row, the top's logic in the strip
 along the north edge, and the PLL keep-out in the northeast corner. The routed
-partition (run p6, the same layout as p4) is in `runs/layout-cdr_channel.png`.
+partition (run p7, the same layout as p4) is in `runs/layout-cdr_channel.png`.
 
-**Release 1.0 is commit 1a5dad4.** A `make signoff` of a clean checkout of 1a5dad4,
-with an empty build folder and nothing changed while it ran (the run record "Clean run
-of 71f266d (partition p5, top t18), and slew and hold repair on the extracted wires",
-section The release run), gave every figure below. Its verdicts:
+**Release 1.0 is commit 032d70b.** A `make signoff` of a clean checkout of 032d70b,
+with an empty build folder and nothing changed while it ran, gave every figure below
+(the run record "Release run of 032d70b"). Its verdicts are:
 
-- **Partition `cdr_channel` (run p6): SIGNOFF PASS**, 29 checks passed. Die 103.68 x
+- **Partition `cdr_channel` (run p7): SIGNOFF PASS**, 29 checks passed. Die 103.68 x
   198.72 um, 52.1% utilization.
-- **Top `groyne_cdr` (run t19): SIGNOFF FAIL, not signed off.** 28 checks passed,
-  among them slack in every mode and corner (setup +5.6 ps at SS, hold +10.1 ps at
-  FF), clocks, DRC (0 markers), LVS and the levels check. It failed on electrical only
-  because that check's pending row had nothing left under it: every electrical item
-  passed (worst slew 0.3199 ns against 0.32 ns), and the row is removed after the
-  release; sign-off's electrical check run again on the same build without the row
-  passes, 19 of 19. The top stays open on its IR share as the sign-off tool reads it
-  (4.11% on VDD and 4.21% on VSS against 2.5%), a `tool:` row: the tool's solver feeds
-  each partition's whole current in at one node at the partition's centre; with the
-  current spread along the partitions' pins the same solver reads 1.40% on VDD and
-  2.24% on VSS, which pass (`scripts/ir_spread.py`).
+- **Top `groyne_cdr` (run t20): SIGNOFF OPEN, not signed off.** 29 checks passed,
+  among them slack in every mode and corner (setup +4.4 ps at SS, hold +1.1 ps at
+  FF), clocks, electrical (worst slew 0.3005 ns against 0.32 ns), DRC (0 markers), LVS
+  and the levels check. The one open item is the top's IR share as the sign-off tool
+  reads it, 4.11% on VDD and 4.21% on VSS against 2.5%. It stands as a `tool:` row in
+  `signoff/pending`, because the tool's solver feeds each partition's whole current in
+  at one node at the partition's centre. With the current spread along the
+  partitions' pins, the same solver reads 1.40% on VDD and 2.23% on VSS, which pass
+  (`scripts/ir_spread.py`).
 
-The project's own checks in the same run all passed: chains, scan shift (also through
-the final top netlist with the final partition netlists inside), flat timing across
-both levels in every mode (setup +5.6 ps at SS, hold +3.1 ps at FF), the targets, the
-four-state reset check and the IR spread check. `make signoff` itself exited with
-status 2, since the top's sign-off step failed. The open item is listed with its
-figures in `signoff/pending`. The top is not signed off, so `signoff run --release`
-was not run.
+The project's own checks in the same run all passed. These are the chain check, the
+scan shift simulation (also through the final top netlist with the final partition
+netlists inside), flat timing across both levels in every mode (setup +4.3 ps at SS,
+hold +1.1 ps at FF), the targets, the four-state reset check and the IR spread
+check. `make signoff` exited with status 0 after 2 hours 44 minutes. The top is not
+signed off, so `signoff run --release` was not run.
 
 ## Targets and results
 
-Partition figures are from run p6 and the top's from run t19, both from the clean
-`make signoff` of release commit 1a5dad4.
+Partition figures are from run p7 and the top's from run t20, both from the clean
+`make signoff` of release commit 032d70b.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, clk_core 888.89 ps at SS, 5% OCV, 27 ps | no negative slack | partition +64.1 ps (func and bist), +520.9 ps (shift); top +5.6 ps (func and bist), +821.4 ps (shift) | signoff, p6; signoff, t19 |
-| Hold at FF, 8 ps | no negative slack | partition +3.1 ps (every mode); top +10.1 ps (every mode) | signoff, p6; signoff, t19 |
-| Flat timing across both levels | no negative slack | setup +5.6 ps at SS, hold +3.1 ps at FF (func and bist); shift setup +821.4 ps, hold +3.1 ps | scripts/flat_timing.py on p6 and t19 |
+| Setup, clk_core 888.89 ps at SS, 5% OCV, 27 ps | no negative slack | partition +64.1 ps (func and bist), +520.9 ps (shift); top +4.4 ps (func and bist), +821.2 ps (shift) | signoff, p7; signoff, t20 |
+| Hold at FF, 8 ps | no negative slack | partition +3.1 ps (every mode); top +1.1 ps (every mode) | signoff, p7; signoff, t20 |
+| Flat timing across both levels | no negative slack | setup +4.3 ps at SS, hold +1.1 ps at FF (func and bist); shift setup +821.2 ps, hold +1.1 ps | scripts/flat_timing.py on p7 and t20 |
 | Throughput | 1 block and 4 edges a channel a cycle | 1.0 and 4.0 | bench run workload |
-| Phase broadcast | at most 12 cycles, equal in all channels | 11 register stages from every partition to every partition | scripts/targets.py on t19; bench run lanes |
+| Phase broadcast | at most 12 cycles, equal in all channels | 11 register stages from every partition to every partition | scripts/targets.py on t20; bench run lanes |
 | BIST run | under 40,000 cycles | 10,273 cycles; a fault in each macro type is reported with its partition and macro, also on the final netlists | bench runs bist, bist_stuck, bist_addr; signoff gatesim |
-| Partition cells | about 26,000 (TAPS 4 to 12) | 35,501 synthesized, 37,210 placed with TAPS 4 | p6 |
-| Top cells | about 14,500 | 17,792 synthesized, 31,345 placed | t19 |
-| Partition outline | rectangle, at most 2:1, 53% | 103.68 x 198.72 um die (1.92:1), 52.1% | p6; scripts/targets.py |
+| Partition cells | about 26,000 (TAPS 4 to 12) | 35,501 synthesized, 37,210 placed with TAPS 4 | p7 |
+| Top cells | about 14,500 | 17,792 synthesized, 31,341 placed | t20 |
+| Partition outline | rectangle, at most 2:1, 53% | 103.68 x 198.72 um die (1.92:1), 52.1% | p7; scripts/targets.py |
 | Channels between partitions | at most 12 um | 8.64 um | scripts/targets.py |
 | Keep-out | 55 x 55 um at the northeast corner, every layer | free of cells, rows, pins, supply and wires | scripts/targets.py |
 | Routing and power layers | partition M1 to M6; top signals M1 to M7, power on M8 and M9 | partition M1 to M6; top signals M2 to M7, straps on M8 and M9, rails on M1 and M2 | scripts/targets.py |
-| Clock slew and port skew | 60 ps at TT; 5% of the period or 30 ps | partition 18.5 ps; top 51.9 ps; port skew met at both levels | signoff, p6; signoff, t19 |
-| Slew and capacitance | Liberty's limits | partition met; top met, worst 0.3199 ns at SS | signoff, p6; signoff, t19 |
+| Clock slew and port skew | 60 ps at TT; 5% of the period or 30 ps | partition 18.5 ps; top 45.3 ps; port skew met at both levels | signoff, p7; signoff, t20 |
+| Slew and capacitance | Liberty's limits | partition met; top met, worst 0.3005 ns at SS | signoff, p7; signoff, t20 |
 | Scan chains | 4 a partition, 2 at the top, within 10% | 34 chains of 1,301 to 1,353 flops (ratio 1.040), each shifted in simulation, also through the final top netlist with the partitions' final netlists inside | scripts/chains.py, scripts/scan_shift.py |
-| Static IR drop | 0.5% in the partition, 2.5% at the top, 3% together | partition 0.454% on VDD, 0.451% on VSS; top 4.11% and 4.21% as the tool reads it (open, `tool:`), 1.40% and 2.24% with the partitions' current spread along their pins, 2.69% together on VSS | signoff, p6; signoff, t19; scripts/ir_spread.py on t19 |
+| Static IR drop | 0.5% in the partition, 2.5% at the top, 3% together | partition 0.454% on VDD, 0.451% on VSS; top 4.11% and 4.21% as the tool reads it (open, `tool:`), 1.40% and 2.23% with the partitions' current spread along their pins, 2.68% together on VSS | signoff, p7; signoff, t20; scripts/ir_spread.py on t20 |
 | Coverage | 90% of lines and branches | partition 100% lines, 99.5% branches; top 99.9% lines, 99.2% branches | signoff coverage |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 of 30, 20 of 20 in control; top 29 of 30, 20 of 20 in control | signoff mutants |
-| DRC and LVS | clean | partition clean; top clean | signoff, p6; signoff, t19 |
-| Power | | partition 70.76 mW on the workload at TT; top 578.3 mW, of which 566.1 mW in the eight partitions | signoff, p6; signoff, t19 |
+| DRC and LVS | clean | partition clean; top clean | signoff, p7; signoff, t20 |
+| Power | | partition 70.76 mW on the workload at TT; top 578.3 mW, of which 566.1 mW in the eight partitions | signoff, p7; signoff, t20 |
 
 The partition holds more cells than planned: the FIR correction alone is about
 2,000 cells a tap, and four taps are the fewest the specification allows.
@@ -79,7 +75,7 @@ The partition holds more cells than planned: the FIR correction alone is about
 - The top's clock tree is balanced on placement estimates, which the extraction moves
   by up to 130 ps branch by branch (the run record "Top: broadcast register copies,
   record-register leaves and the clock estimate"). The partitions' `clk_ring` pins
-  arrive 250 to 290 ps after their `clk_core` pins. Shift no longer checks the
+  arrive 261 to 283 ps after their `clk_core` pins at SS in t20. Shift no longer checks the
   crossings into D pins, so this costs no timing check, but a capture must pulse one
   clock at a time.
 - The partition's timing views carry no transition limit and time their input pins
@@ -91,25 +87,32 @@ The partition holds more cells than planned: the FIR correction alone is about
   port reference").
 - The ECO stage's repairs time rebuilt nets on placement estimates, and its detailed
   route stops on a pin without an access point (DRT-1231 on
-  `u_bist_ctrl.signature[4][10]_reg/SE` in t17, t18 and t19), after which its retry
+  `u_bist_ctrl.signature[4][10]_reg/SE` in t17 to t20), after which its retry
   reroutes some 20,000 nets, nearly the whole strip, after the repairs have been timed.
   The threshold stage then repairs slew and hold on the extracted wires and swaps
-  thresholds for setup; what the estimates of its own few rebuilt nets miss is left
-  (in t18c its 5 ps hold margin came out as 1.1 ps). The top's worst slew in t19 is
-  0.3199 ns against 0.32 ns, at `_18702_/D`. The run record "Clean run of
-  71f266d (partition p5, top t18), and slew and hold repair on the extracted wires"
-  gives the figures.
-- The top's detailed route at eight threads does not repeat exactly: t17 and t18, from
-  the same inputs, read -20.4 and -18.5 ps of setup at SS once routed, and t18 had a
-  hold miss of -11.0 ps at FF that t17 did not; t19 repeated t17's routing to the digit. Another `make signoff` can move the
-  top's figures by a few ps.
+  thresholds for setup. What the estimates of its own few rebuilt nets miss is left,
+  so its 5 ps hold margin came out as 1.1 ps in t20 (and in the trial t18c). The
+  release's top margins are thin for that reason: setup +4.4 ps and hold +1.1 ps.
+- The top's detailed route at eight threads does not repeat exactly. From the same
+  inputs, t17 and t19 routed one way (setup -20.4 ps at SS once routed, retry over
+  20,299 nets) and t18 and t20 the other (-18.5 ps, retry over 20,177 nets, a hold
+  miss of -11.0 ps at FF before the threshold stage's repair). The two outcomes end
+  at setup +5.6 and +4.4 ps and hold +10.1 and +1.1 ps at sign-off, so another `make
+  signoff` can move the top's figures by a few ps.
+- The top delivers three of the partition's input budgets late, counted from the
+  top's mean clock (`make pin-arrival`, Port budgets, section Figures). The samples
+  arrive 95.4 ps, the broadcast 100.8 ps and the BIST command 22.3 ps after the
+  partition's maximum at SS, and the broadcast, BIST command and resets earlier than
+  the partition's minimum at FF. Every interface still meets end to end, in the top's
+  timing through the views and in flat timing, because the partition's own slack takes
+  up the difference. Neither level can sign off its budgets alone.
 - The partitions' test inputs (`test_mode`, `scan_en`, `scan_in`) are constants under
   case analysis in every mode of the top's constraints, and the views give their pins
   no transition limit, so sign-off does not judge their slew. Until the threshold
   stage's slew repair lifted the case analysis, no repair had buffered their nets: t18
   read up to 3.66 ns at `u_chan7/test_mode`.
 - The placer keeps the broadcast stage's two copies near the middle of the row
-  (t10: x = 265 to 469 um and 378 to 518 um) rather than over the halves they feed,
+  (t10 to t20: x = 265 to 469 um and 378 to 518 um) rather than over the halves they feed,
   so the end partitions get the least slack on the broadcast.
 - The lanes test compares the partitions' records in test mode only from the 17th
   cycle after `test_mode` rises, because the collars' bypass registers have no reset
@@ -178,6 +181,7 @@ and does not contain.
 | `make final-cdr_channel`, `make final-groyne_cdr` | each level to GDS, with the partition's LEF and Liberty views for the top |
 | `make signoff` | both levels to GDS, `signoff run` at both levels (the partition's beside the top's flow), then the project's own checks side by side; each step's exit status goes to build/signoff/status/, and the target fails if any step failed or did not run |
 | `make handoff` | the hand-off views of both levels from their final databases into build/handoff/LEVEL/ (set HANDOFF_DIR to move it): GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF (ASAP7 has one extraction model), the SDC of each mode and the pin order; reruns no stage of the flow and is not part of CI |
+| `make pin-arrival` | after `make signoff`, the latest data arrival at the partitions' input pins at SS and the earliest at FF, counted from the top's mean clock arrival, into build/groyne_cdr/final/pin_arrival.CORNER.txt; these are the figures that Port budgets compares with the partition's budgets |
 | `make chains scan-shift flat-timing targets ir-spread` | the project's own checks: chain balance and structure over both levels, a scan shift simulation through every chain of each level and of the top with the partitions' netlists inside, flat timing across both levels, the targets that `signoff` does not measure, and the top's IR drop with the partitions' current spread along their supply pins |
 | `python3 -m pytest tests` | the reference model's tests |
 | `python3 scripts/xcheck.py` | the four-state reset check in Icarus |
