@@ -107,12 +107,13 @@ and ``test_mode``, where the cells behind the pins are characterized to 320 ps. 
 150 ps limit in the views broke the top's routing stage in trial t13 (Top: an
 ECO stage on the extracted layout, and the shift exception, section The partition
 pins' transition (t13)). The top's ECO stage now reads run-time copies of the views
-whose 249 data inputs carry an 80 ps limit, and repairs to it on the extracted
-layout (Top: the ECO stage's estimates, a slew limit on the partitions' pins,
-threshold swaps, and flat timing's port reference). That limit is the top's
-transition budget at the partition's data pins. The scan and test controls,
-constant in the functional mode, are outside it. The threshold stage lifts their
-case analysis and repairs their nets to the cells' 320 ps instead (Clean run of
+whose 249 input pins other than the clocks carry an 80 ps limit, and repairs to
+it on the extracted layout (Top: the ECO stage's estimates, a slew limit on the
+partitions' pins, threshold swaps, and flat timing's port reference). That limit
+is the top's transition budget at the partition's 241 data pins. The scan and
+test controls carry it as well, but as constants under case analysis they are not
+repaired there. The threshold stage lifts their case analysis and repairs their
+nets to the cells' 320 ps instead (Clean run of
 71f266d (partition p5, top t18), and slew and hold repair on the extracted wires,
 section The threshold stage's repairs). Within a limit the slew still
 costs the partition's first cells delay that the scalar arcs leave out, and the
@@ -382,7 +383,7 @@ mean at SS (``u_chan0/bc_freq[14]``), 100.8 ps over the partition's 500 ps, and
 the BIST command 522.3 ps (``u_chan7/bist_cmd[11]``). The partition's own slack on these
 pins, 94.5 to 141.8 ps at 500 ps, takes up the difference, so the interface
 meets setup end to end. Flat timing, which clocks the partitions' own registers
-from the top's extracted tree, meets it as well. Its worst setup path, +4.3 ps,
+from the top's extracted tree, meets it as well. Its worst setup path, +4.4 ps,
 lies in the top's phase detector.
 
 Records, edge stream and BIST errors
@@ -659,7 +660,7 @@ partition widens by a 10% derate.
      - met at the partition, missed at the top as sign-off reads it
    * - flat timing across both levels
      -
-     - setup +4.3 at SS, hold +1.1 at FF, shift setup +821.2 at SS
+     - setup +4.4 at SS, hold +1.1 at FF, shift setup +821.2 at SS
      - met
 
 The partition's budgets count from its own mean clock, and the top's figures
@@ -734,7 +735,7 @@ parasitics of p7 and t20. It reads each corner's top and partition parasitics
 into one set and checks that every sampled net carries its level's wire before
 it reads any slack (Flat timing: both levels' parasitics in one set a corner),
 so its figures can be judged. It meets every mode. In func and bist the worst
-setup path at SS is the top's phase detector (+4.3 ps, ``loop_freq[22]_reg`` to
+setup path at SS is the top's phase detector (+4.4 ps, ``loop_freq[22]_reg`` to
 ``u_phase_detect.error_sum_q[2][26]_reg``), and the worst hold path at FF is the
 top's own as well (+1.1 ps, ``u_lane_select.group_pos_q[0][92]_reg`` to
 ``lane_pos[44]_reg``), the same paths and figures as the top's sign-off. In shift,

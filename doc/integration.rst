@@ -236,7 +236,7 @@ signed off. The open item stands with its figures in ``signoff/pending``.
        along the pins, 1.40% on VDD and 2.23% on VSS, which passes
        (``scripts/ir_spread.py``).
 
-Flat timing, a project check, passes in every mode with setup +4.3 ps at SS and
+Flat timing, a project check, passes in every mode with setup +4.4 ps at SS and
 hold +1.1 ps at FF in func and bist, and setup +821.2 ps and hold +1.1 ps in
 shift (run t20). Both worst paths are the top's own and read as in the top's
 sign-off. Sign-off does not judge flat timing, the partition's Liberty views

@@ -115,7 +115,9 @@ Every step passed (``build/signoff/status``, all 0)::
     PASS phase broadcast: 11 register stages from each partition's edge_out register to every partition's ph_q (top 9, partition 2; 1536 paths; specified 11, at most 12)
     XCHECK 2000 checks, 0 with an unknown control output
 
-Flat timing reads the same worst paths as the top's sign-off, both the top's own. The
+Flat timing reads the same worst paths as the top's sign-off, both the top's own. Its
+setup slack of 4.35 ps prints as 4.3 ps in the line above and as 4.4 ps in its own
+report, as in sign-off. The
 acceptance runs are part of this run. The gate-level runs of sign-off pass every bench
 test, ``bist``, ``bist_stuck`` and ``bist_addr`` included, on the synthesized and final
 netlists at both levels from three random starts and from all ones, and the nested

@@ -34,7 +34,7 @@ with an empty build folder and nothing changed while it ran, gave every figure b
 
 The project's own checks in the same run all passed. These are the chain check, the
 scan shift simulation (also through the final top netlist with the final partition
-netlists inside), flat timing across both levels in every mode (setup +4.3 ps at SS,
+netlists inside), flat timing across both levels in every mode (setup +4.4 ps at SS,
 hold +1.1 ps at FF), the targets, the four-state reset check and the IR spread
 check. `make signoff` exited with status 0 after 2 hours 44 minutes. The top is not
 signed off, so `signoff run --release` was not run.
@@ -48,7 +48,7 @@ Partition figures are from run p7 and the top's from run t20, both from the clea
 |---|---|---|---|
 | Setup, clk_core 888.89 ps at SS, 5% OCV, 27 ps | no negative slack | partition +64.1 ps (func and bist), +520.9 ps (shift); top +4.4 ps (func and bist), +821.2 ps (shift) | signoff, p7; signoff, t20 |
 | Hold at FF, 8 ps | no negative slack | partition +3.1 ps (every mode); top +1.1 ps (every mode) | signoff, p7; signoff, t20 |
-| Flat timing across both levels | no negative slack | setup +4.3 ps at SS, hold +1.1 ps at FF (func and bist); shift setup +821.2 ps, hold +1.1 ps | scripts/flat_timing.py on p7 and t20 |
+| Flat timing across both levels | no negative slack | setup +4.4 ps at SS, hold +1.1 ps at FF (func and bist); shift setup +821.2 ps, hold +1.1 ps | scripts/flat_timing.py on p7 and t20 |
 | Throughput | 1 block and 4 edges a channel a cycle | 1.0 and 4.0 | bench run workload |
 | Phase broadcast | at most 12 cycles, equal in all channels | 11 register stages from every partition to every partition | scripts/targets.py on t20; bench run lanes |
 | BIST run | under 40,000 cycles | 10,273 cycles; a fault in each macro type is reported with its partition and macro, also on the final netlists | bench runs bist, bist_stuck, bist_addr; signoff gatesim |
@@ -57,7 +57,7 @@ Partition figures are from run p7 and the top's from run t20, both from the clea
 | Partition outline | rectangle, at most 2:1, 53% | 103.68 x 198.72 um die (1.92:1), 52.1% | p7; scripts/targets.py |
 | Channels between partitions | at most 12 um | 8.64 um | scripts/targets.py |
 | Keep-out | 55 x 55 um at the northeast corner, every layer | free of cells, rows, pins, supply and wires | scripts/targets.py |
-| Routing and power layers | partition M1 to M6; top signals M1 to M7, power on M8 and M9 | partition M1 to M6; top signals M2 to M7, straps on M8 and M9, rails on M1 and M2 | scripts/targets.py |
+| Routing and power layers | partition M1 to M6; top signals M1 to M7, power on M8 and M9 | partition M1 to M6; top signals M1 to M7 (routed from M2, M1 for pin access), straps on M8 and M9, rails on M1 and M2 | scripts/targets.py |
 | Clock slew and port skew | 60 ps at TT; 5% of the period or 30 ps | partition 18.5 ps; top 45.3 ps; port skew met at both levels | signoff, p7; signoff, t20 |
 | Slew and capacitance | Liberty's limits | partition met; top met, worst 0.3005 ns at SS | signoff, p7; signoff, t20 |
 | Scan chains | 4 a partition, 2 at the top, within 10% | 34 chains of 1,301 to 1,353 flops (ratio 1.040), each shifted in simulation, also through the final top netlist with the partitions' final netlists inside | scripts/chains.py, scripts/scan_shift.py |
