@@ -358,9 +358,10 @@ read_sdc $::env(SDC)
 unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
 
 # legalisation
+# No optimize_mirroring here: in two runs of the same inputs it mirrored 11,394 and
+# 11,393 cells, and the one cell's orientation changed every later stage.
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement
 estimate_parasitics -placement
 
