@@ -147,7 +147,7 @@ $(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.odb flow/stream.py
 	@echo "layout: $*"
 	@klayout -zz -r flow/stream.py -rd design=$* -rd def_file=$(BUILD)/$*/final/final.def -rd out_file=$@ \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
-	  -rd gds_files='$(CELL_GDS)' > $(@D)/stream.log 2>&1 || { tail -n 30 $(@D)/stream.log; exit 1; }
+	  -rd gds_files='$(CELL_GDS)' -rd block_gds= > $(@D)/stream.log 2>&1 || { tail -n 30 $(@D)/stream.log; exit 1; }
 
 $(BUILD)/%/final/layout.png: $(BUILD)/%/final/final.odb flow/image.tcl
 	@INPUT_DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(call run,$(@D)/image.log,flow/image.tcl)
@@ -190,8 +190,8 @@ $(foreach design,$(DESIGNS),$(eval final-$(design): $(BUILD)/$(design)/final/fin
   $(BUILD)/$(design)/final/layout.png views-$(design)))
 
 # top level
-# The top has a flow of its own: its synthesis keeps the register copies that feed
-# each partition, which a flat run of flow/synth.tcl would merge into one.
+# The top has a make file of its own: the partitions stay black boxes there, and its
+# stages from the floorplan on are scripts of their own.
 TOP_TARGETS := synth-groyne_cdr floorplan-groyne_cdr pdn-groyne_cdr place-groyne_cdr \
   scan-groyne_cdr cts-groyne_cdr route-groyne_cdr final-groyne_cdr
 .PHONY: $(TOP_TARGETS)

@@ -315,8 +315,8 @@ self-test). The top's stage of the broadcast has two copies (``side[0]`` and
 the second partitions 4 to 7. Both are loaded from the same source in the same
 cycle, so all eight partitions see the same values in the same cycle, and
 the loop keeps its 11 register stages from every partition to every partition.
-Synthesis keeps the two copies apart (``flow/top/synth.tcl``), since it would
-otherwise merge equal registers into one. The BIST command has a single copy.
+Synthesis keeps the two copies apart (``flow/synth.tcl``, with the partitions as
+black boxes), since it would otherwise merge equal registers into one. The BIST command has a single copy.
 
 The 500 ps was derived for a single stage at the middle of the strip, up to four
 partition pitches (449 um) and about 515 um of wire from the farthest partition

@@ -1,4 +1,4 @@
-# GDS of a routed block: the DEF's wires and pins, the cells' own layouts
+# GDS of a routed block: the DEF's wires and pins, the cells' and partitions' own layouts
 import pya
 
 tech = pya.Technology()
@@ -11,7 +11,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 
-# cells from their GDS
+# cells and partitions from their GDS
 # The DEF reader leaves LEF abstracts for the cells: empty them so that the
 # libraries' layouts fill them in. The SRAMs have no GDS and stay empty.
 for cell in layout.each_cell():
@@ -19,6 +19,13 @@ for cell in layout.each_cell():
         cell.clear()
 for path in gds_files.split():
     layout.read(path)
+
+# A partition's layout holds the library cells again. Its copies replace what stands
+# under the same names rather than adding to it.
+replace = pya.LoadLayoutOptions()
+replace.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in block_gds.split():
+    layout.read(path, replace)
 
 # pins on the drawing datatype
 # Pins come out on datatype 251; the deck reads the metal on datatype 0.

@@ -41,6 +41,28 @@ read_slang -D SYNTHESIS --top $design -I $::env(RTL_INCLUDE) {*}$blackboxes {*}$
 # Registers get no power-up value in silicon: drop the ones the front end leaves.
 setattr -unset init
 hierarchy -check -top $design
+yosys proc
+
+# register copies
+# With the partitions as black boxes, the reset tree ends in one register copy per
+# partition, each placed beside its partition. Equal copies would be merged into one
+# register that drives all eight partitions across the die, so they are split into bits
+# and kept. F has two copies too, one for the loop filter's own arithmetic and one for
+# the detector, the broadcast and fetches. The broadcast's first stage has one copy for
+# each half of the partition row.
+if {$::env(BLACKBOXES) ne ""} {
+  set kept 0
+  foreach wire {
+    rst_core_sync_n rst_ring_sync_n rst_n rst_ring_top_n
+    *loop_freq *freq_state
+    *bcast_phase_q *bcast_freq_q *bcast_dev_q *bcast_delay_q
+  } {
+    techmap w:$wire %ci1 t:\$*dff* %i
+    setattr -set keep 1 w:$wire %ci1 t:\$_*DFF* %i
+    incr kept [llength [tee -q -s result.string select -list w:$wire %ci1 t:\$_*DFF* %i]]
+  }
+  log "register copies kept: $kept cells"
+}
 
 # coarse synthesis, flat
 synth -top $design -flatten -booth -noabc -extra-map $::env(PLATFORM_DIR)/../common/lcu_kogge_stone.v
@@ -71,20 +93,25 @@ check -assert -mapped
 
 # reports
 tee -o $out/stat.txt stat {*}$liberty
-set cells [llength [tee -q -s result.string select -list t:*_ASAP7_75t_*]]
-set slvt [llength [tee -q -s result.string select -list t:*_ASAP7_75t_SL]]
-set lvt [llength [tee -q -s result.string select -list t:*_ASAP7_75t_L]]
-set rvt [llength [tee -q -s result.string select -list t:*_ASAP7_75t_R]]
-set flops [llength [tee -q -s result.string select -list t:DFF*]]
-set macros [llength [tee -q -s result.string select -list t:fake*]]
+# Macro and partition counts show only where the level has them.
+set counts {}
+foreach {name pattern} {
+  cells t:*_ASAP7_75t_*
+  flops t:DFF*
+  macros t:fake*
+  lvt t:*_ASAP7_75t_L
+  rvt t:*_ASAP7_75t_R
+  slvt t:*_ASAP7_75t_SL
+  partitions t:cdr_channel
+} {
+  set count [llength [tee -q -s result.string select -list $pattern]]
+  if {$count > 0 || $name ni {macros partitions}} {
+    lappend counts "$name $count"
+  }
+}
 set handle [open $out/cells.txt w]
-puts $handle "cells $cells"
-puts $handle "flops $flops"
-puts $handle "macros $macros"
-puts $handle "lvt $lvt"
-puts $handle "rvt $rvt"
-puts $handle "slvt $slvt"
+puts $handle [join $counts \n]
 close $handle
-log "cells $cells flops $flops macros $macros lvt $lvt rvt $rvt slvt $slvt"
+log [join $counts ", "]
 
 write_verilog -noattr -noexpr -nohex -nodec $out/netlist.v

@@ -73,9 +73,9 @@ top_run = $(TOP_OPENROAD) $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
   image-groyne_cdr scan-groyne_cdr cts-groyne_cdr route-groyne_cdr eco-groyne_cdr final-groyne_cdr
 
 # synthesis
-# The partition stays a black box with the ports of its RTL. flow/synth.tcl would merge the
-# per-partition register copies into one, so the top has a script of its own.
-$(TOP_BUILD)/synth/inputs.md5: $(TOP_RTL) flow/top/synth.tcl flow/config.mk FORCE
+# The partition stays a black box with the ports of its RTL, and the register copies
+# that feed each partition are kept apart.
+$(TOP_BUILD)/synth/inputs.md5: $(TOP_RTL) flow/synth.tcl flow/config.mk FORCE
 	$(call stamp,)
 
 $(TOP_BUILD)/synth/netlist.v: $(TOP_BUILD)/synth/inputs.md5
@@ -83,7 +83,7 @@ $(TOP_BUILD)/synth/netlist.v: $(TOP_BUILD)/synth/inputs.md5
 	@DESIGN=groyne_cdr OUT_DIR=$(@D) RTL_FILES='$(TOP_RTL)' RTL_INCLUDE=rtl BLACKBOXES=cdr_channel \
 	CELL_LIBS='$(SLOW_CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' DFF_LIB='$(DFF_LIB)' DONT_USE='$(DONT_USE)' \
 	TIE_HI='$(TIE_HI)' TIE_LO='$(TIE_LO)' MIN_BUFFER='$(MIN_BUFFER)' CLOCK_PERIOD_PS=888 \
-	yosys -q -l $(@D)/synth.log -c flow/top/synth.tcl > /dev/null 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	yosys -q -l $(@D)/synth.log -c flow/synth.tcl > /dev/null 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/cells.txt
 
 synth-groyne_cdr: $(TOP_BUILD)/synth/netlist.v
@@ -237,9 +237,9 @@ $(TOP_BUILD)/final/final.odb: $(TOP_BUILD)/final/inputs.md5
 # The partition's own GDS fills its abstract.
 CHANNEL_GDS := $(BUILD)/cdr_channel/final/final.gds
 
-$(TOP_BUILD)/final/final.gds: $(TOP_BUILD)/final/final.odb $(CHANNEL_GDS) flow/top/stream.py
+$(TOP_BUILD)/final/final.gds: $(TOP_BUILD)/final/final.odb $(CHANNEL_GDS) flow/stream.py
 	@echo "layout: groyne_cdr"
-	@klayout -zz -r flow/top/stream.py -rd design=groyne_cdr -rd def_file=$(TOP_BUILD)/final/final.def -rd out_file=$@ \
+	@klayout -zz -r flow/stream.py -rd design=groyne_cdr -rd def_file=$(TOP_BUILD)/final/final.def -rd out_file=$@ \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(TOP_LEF)' \
 	  -rd gds_files='$(CELL_GDS)' -rd block_gds=$(CHANNEL_GDS) > $(@D)/stream.log 2>&1 || { tail -n 30 $(@D)/stream.log; exit 1; }
 	@tail -n 1 $(@D)/stream.log
