@@ -95,7 +95,7 @@ $(BUILD)/%/place/global.odb: $(BUILD)/%/place/global.md5
 	$(call settings,$*) $(call run,$(@D)/global.log,flow/place.tcl)
 
 # scan chains stitched by location
-$(BUILD)/%/scan/inputs.md5: $(BUILD)/%/place/global.odb flow/scan.tcl flow/load.tcl FORCE
+$(BUILD)/%/scan/inputs.md5: $(BUILD)/%/place/global.odb flow/scan.tcl flow/scan_swap.tcl flow/load.tcl FORCE
 	$(call stamp,'$(call stage_settings,$*,SCAN)')
 
 $(BUILD)/%/scan/scan.odb: $(BUILD)/%/scan/inputs.md5

@@ -159,7 +159,7 @@ $(TOP_BUILD)/place/place.png: $(TOP_BUILD)/place/place.odb flow/top/image.tcl
 image-groyne_cdr: $(TOP_BUILD)/place/place.png
 
 # scan chains of the top's own flops
-$(TOP_BUILD)/scan/inputs.md5: $(TOP_BUILD)/place/place.odb flow/top/scan.tcl FORCE
+$(TOP_BUILD)/scan/inputs.md5: $(TOP_BUILD)/place/place.odb flow/top/scan.tcl flow/scan_swap.tcl FORCE
 	$(call stamp,'$(call TOP_SETTINGS,TOP_SCAN_CHAINS TOP_FIRST_CHAIN)')
 
 $(TOP_BUILD)/scan/scan.odb: $(TOP_BUILD)/scan/inputs.md5
