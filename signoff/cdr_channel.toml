@@ -45,74 +45,81 @@ name = "clk_*"
 modes = ["func", "bist"]
 driver = "BUFx2_ASAP7_75t_R"
 
-# samples: the top budget of 400 ps plus the top input buffer and up to 10 um
+# core-domain inputs: the routed top's delivery at the pins plus 20 ps (Port budgets,
+# section Budget table)
 [[timing.port]]
 name = "smp_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.43]
+input_ns = [0.015, 0.61]
 driver = "BUFx2_ASAP7_75t_R"
 
-# broadcast: two top stages away, about 515 um of wire from the strip centre
 [[timing.port]]
 name = "bc_*"
 modes = ["func", "bist"]
-input_ns = [0.03, 0.5]
+input_ns = [0.03, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 
-# BIST command: the same tree as the broadcast
 [[timing.port]]
 name = "bist_cmd*"
 modes = ["func", "bist"]
-input_ns = [0.03, 0.5]
+input_ns = [-0.015, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 
-# core reset: the top tree's last stage sits right above the partition
 [[timing.port]]
 name = "rst_core_sync_n"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.2]
+input_ns = [0.04, 0.275]
 driver = "BUFx2_ASAP7_75t_R"
 
-# ring reset: half a ring period, as the ring hop
+# ring-domain inputs: the top's delivery plus 50 ps
 [[timing.port]]
 name = "rst_ring_sync_n"
 modes = ["func", "bist"]
-input_ns = [0.0, 2.0]
+input_ns = [0.035, 0.2]
 driver = "BUFx2_ASAP7_75t_R"
 
-# ring hop: each side of a hop gets half of the 4 ns period
 [[timing.port]]
-name = "ring_*"
+name = "ring_in*"
 modes = ["func", "bist"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.04, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.45]
 load_ff = 5
 
-# outputs to top registers right above the north edge
+# outputs to the top's registers above the north edge: what the top needs plus 20 ps
 [[timing.port]]
 name = "edge_out*"
 modes = ["func", "bist"]
-output_ns = [0.0, 0.15]
+output_ns = [-0.085, 0.27]
+load_ff = 5
+
+[[timing.port]]
+name = "tie_rec_valid"
+modes = ["func", "bist"]
+output_ns = [-0.055, 0.7]
 load_ff = 5
 
 [[timing.port]]
 name = "tie_rec*"
 modes = ["func", "bist"]
-output_ns = [0.0, 0.15]
+output_ns = [-0.095, 0.1]
 load_ff = 5
 
 [[timing.port]]
 name = "bist_err*"
 modes = ["func", "bist"]
-output_ns = [0.0, 0.15]
+output_ns = [-0.09, 0.445]
 load_ff = 5
 
 # scan outputs outside shift: ring-domain flops running to the top's west pins
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "bist"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 2.35]
 load_ff = 5
 
 # scan shift: the tester's 4 ns plus up to 1 ns across the top

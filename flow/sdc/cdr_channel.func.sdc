@@ -33,40 +33,53 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # port budgets
+# Each figure is what the routed top delivers at the partition's pins, or needs from
+# them, counted from the partition's own reference register, with 20 ps left to the top
+# (50 ps on the ring, which has time to spare). Port budgets, section Budget table,
+# gives the derivation.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 
 # samples
-# The top's 400 ps at its south pins, plus its input buffer and the short run up to the partition.
-set_input_delay {*}$core -max 430 [get_ports {smp_data[*] smp_valid}]
-set_input_delay {*}$core -min 0 [get_ports {smp_data[*] smp_valid}]
+set_input_delay {*}$core -max 610 [get_ports {smp_data[*] smp_valid}]
+set_input_delay {*}$core -min 15 [get_ports {smp_data[*] smp_valid}]
 
-# broadcast and BIST command
-# These leave top registers at the middle of the strip and cross up to four partition pitches.
-set_input_delay {*}$core -max 500 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bist_cmd[*]}]
-set_input_delay {*}$core -min 30 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bist_cmd[*]}]
+# broadcast
+set_input_delay {*}$core -max 600 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*]}]
+set_input_delay {*}$core -min 30 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*]}]
+
+# BIST command
+set_input_delay {*}$core -max 600 [get_ports {bist_cmd[*]}]
+set_input_delay {*}$core -min -15 [get_ports {bist_cmd[*]}]
 
 # core reset
-# The last stage of the top's reset tree sits right above each partition, so most of the
-# period is left for the fan-out to every register.
-set_input_delay {*}$core -max 200 [get_ports rst_core_sync_n]
-set_input_delay {*}$core -min 0 [get_ports rst_core_sync_n]
+set_input_delay {*}$core -max 275 [get_ports rst_core_sync_n]
+set_input_delay {*}$core -min 40 [get_ports rst_core_sync_n]
 
-# records to the top
-# Top registers right above the north edge take these: a short wire, a buffer and setup.
-set_output_delay {*}$core -max 150 [get_ports {edge_out[*] tie_rec[*] tie_rec_valid bist_err[*]}]
-set_output_delay {*}$core -min 0 [get_ports {edge_out[*] tie_rec[*] tie_rec_valid bist_err[*]}]
+# edge stream and records
+# A negative minimum asks the partition to hold its outputs that long after its clock,
+# since the top's capture registers above the north edge are clocked late.
+set_output_delay {*}$core -max 270 [get_ports {edge_out[*]}]
+set_output_delay {*}$core -min -85 [get_ports {edge_out[*]}]
+set_output_delay {*}$core -max 100 [get_ports {tie_rec[*]}]
+set_output_delay {*}$core -min -95 [get_ports {tie_rec[*]}]
+set_output_delay {*}$core -max 700 [get_ports tie_rec_valid]
+set_output_delay {*}$core -min -55 [get_ports tie_rec_valid]
+set_output_delay {*}$core -max 445 [get_ports {bist_err[*]}]
+set_output_delay {*}$core -min -90 [get_ports {bist_err[*]}]
 
 # scan outputs
 # Outside shift each chain ends on a ring-domain flop, which runs to the top's
-# west pins: half a ring period, as for a ring hop.
-set_output_delay {*}$ring -max 2000 [get_ports {scan_out[*]}]
+# west pins.
+set_output_delay {*}$ring -max 2350 [get_ports {scan_out[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[*]}]
 
 # ring
-# A hop joins two copies of this block across a channel of at most 12 um: each side gets half the period.
-set_input_delay {*}$ring -max 2000 [get_ports {ring_in[*] ring_in_frame rst_ring_sync_n}]
-set_input_delay {*}$ring -min 0 [get_ports {ring_in[*] ring_in_frame rst_ring_sync_n}]
-set_output_delay {*}$ring -max 2000 [get_ports {ring_out[*] ring_out_frame}]
+# A hop joins two copies of this block across a channel of at most 12 um.
+set_input_delay {*}$ring -max 300 [get_ports {ring_in[*] ring_in_frame}]
+set_input_delay {*}$ring -min 40 [get_ports {ring_in[*] ring_in_frame}]
+set_input_delay {*}$ring -max 200 [get_ports rst_ring_sync_n]
+set_input_delay {*}$ring -min 35 [get_ports rst_ring_sync_n]
+set_output_delay {*}$ring -max 2450 [get_ports {ring_out[*] ring_out_frame}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out[*] ring_out_frame}]
