@@ -213,7 +213,7 @@ include flow/checks.mk
 # a failing step stops nothing that does not read its results, and the target fails
 # at the end if any step failed or did not run.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-SIGNOFF_CHECKS := chains scan-shift flat-timing targets ir-spread xcheck
+SIGNOFF_CHECKS := chains scan-shift flat-timing targets ir-spread budgets xcheck
 SIGNOFF_STEPS := level-cdr_channel level-groyne_cdr $(SIGNOFF_CHECKS)
 SIGNOFF_JOBS ?= 6
 
@@ -242,7 +242,7 @@ signoff-level-groyne_cdr: final-groyne_cdr signoff-level-cdr_channel
 	$(call signoff_step,level-groyne_cdr,signoff run signoff/groyne_cdr.toml)
 
 $(addprefix signoff-,chains scan-shift targets): final-cdr_channel final-groyne_cdr
-$(addprefix signoff-,flat-timing ir-spread): signoff-level-cdr_channel signoff-level-groyne_cdr
+$(addprefix signoff-,flat-timing ir-spread budgets): signoff-level-cdr_channel signoff-level-groyne_cdr
 $(addprefix signoff-,$(filter-out xcheck,$(SIGNOFF_CHECKS))): signoff-%:
 	$(call signoff_step,$*,$(MAKE) --no-print-directory $*)
 
@@ -333,19 +333,3 @@ handoff: $(addprefix handoff-,$(DESIGNS)) handoff-groyne_cdr
 
 handoff-groyne_cdr:
 	env -u SLOW_CELL_LIBS $(MAKE) -f flow/top.mk $@ BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR)
-
-# data arrival at the partitions' input pins against the top's mean clock arrival,
-# for the port budgets, from the final top and its sign-off parasitics
-PIN_ARRIVAL_SPEF := slow=SS fast=FF
-.PHONY: pin-arrival
-pin-arrival:
-	@for entry in $(PIN_ARRIVAL_SPEF); do \
-	  corner=$${entry%%=*}; spef=$(BUILD)/signoff/groyne_cdr/parasitics/$${entry#*=}.spef; \
-	  test -s $$spef || { echo "pin-arrival: $$spef is missing; run make signoff first" >&2; exit 1; }; \
-	  CORNER=$$corner CHANNEL_LIB=$(BUILD)/cdr_channel/views/cdr_channel_$$corner.lib \
-	  INPUT_DB=$(BUILD)/groyne_cdr/final/final.odb SDC=flow/sdc/groyne_cdr.func.sdc SPEF=$$spef \
-	  REPORT=$(BUILD)/groyne_cdr/final/pin_arrival.$$corner.txt \
-	  $(OPENROAD) flow/top/pin_arrival.tcl > $(BUILD)/groyne_cdr/final/pin_arrival.$$corner.log 2>&1 || \
-	    { tail -n 20 $(BUILD)/groyne_cdr/final/pin_arrival.$$corner.log; exit 1; }; \
-	  grep -v '^clock_pin' $(BUILD)/groyne_cdr/final/pin_arrival.$$corner.txt; \
-	done

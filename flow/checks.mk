@@ -21,3 +21,24 @@ targets:
 
 ir-spread:
 	python3 scripts/ir_spread.py
+
+# The partition's port budgets against what the top delivers at each copy. BUDGETS_OUT
+# keeps the reports out of a build folder that is only read.
+BUDGETS_OUT ?= $(BUILD)/checks/budgets
+.PHONY: budgets budgets-case
+
+budgets:
+	python3 scripts/budget_check.py --build $(BUILD) --out $(BUDGETS_OUT)
+
+# The clean case must pass and the late one must fail on its late broadcast alone. Both
+# are judged against a fixed set of budgets of their own, so that they outlive changes
+# to the partition's.
+BUDGETS_CASE := --config tests/cases/budget_limits/cdr_channel.toml --sdc-dir tests/cases/budget_limits
+
+budgets-case:
+	python3 scripts/budget_check.py $(BUDGETS_CASE) --measured tests/cases/budget_clean --out $(BUDGETS_OUT)/clean
+	@if python3 scripts/budget_check.py $(BUDGETS_CASE) --measured tests/cases/budget_late --out $(BUDGETS_OUT)/late \
+	  > $(BUDGETS_OUT)/late.log; then echo "budgets-case: the late case passed" >&2; exit 1; fi
+	@test "$$(grep -c '^FAIL ' $(BUDGETS_OUT)/late.log)" = 2 && grep -q '^FAIL bc_freq max: .* misses on u_chan5$$' \
+	  $(BUDGETS_OUT)/late.log || { cat $(BUDGETS_OUT)/late.log; echo "budgets-case: the late case failed otherwise" >&2; exit 1; }
+	@echo "budgets-case: the late case fails on bc_freq at u_chan5, as it should"
