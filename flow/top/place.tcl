@@ -44,12 +44,62 @@ foreach pair [lsort -dictionary -index 0 $west] {
 }
 puts "place: $index registers held at the west pins"
 
+# broadcast copies
+# Each copy of the broadcast's first stage is held in a block over the middle of the
+# four partitions it feeds, in the lowest full rows of the strip. Left free, global
+# placement kept both copies near the middle of the row, 200 um or more from the end
+# partitions' pins.
+set feeds [dict create]
+foreach channel [get_cells u_chan*] {
+  foreach register [get_fanin -to [get_pins [get_full_name $channel]/bc_*] -startpoints_only -only_cells] {
+    dict lappend feeds [sta::sta_to_db_inst $register] [sta::sta_to_db_inst $channel]
+  }
+}
+set copies [dict create]
+dict for {register channels} $feeds {
+  dict lappend copies $channels $register
+}
+set core_left [[$block getCoreArea] xMin]
+set columns 10
+set column_pitch [expr {40 * $site_width}]
+set broadcast {}
+dict for {channels registers} $copies {
+  set centres [lmap channel $channels {
+    set box [$channel getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+  }]
+  set centre [expr {[tcl::mathop::+ {*}$centres] / [llength $centres]}]
+  set left [expr {$centre - $columns * $column_pitch / 2}]
+  set left [expr {$left - ($left - $core_left) % $site_width}]
+  set right [expr {$left + $columns * $column_pitch}]
+  set rows [lsort -integer -unique [lmap row [$block getRows] {
+    set box [$row getBBox]
+    expr {[$box yMin] > $strip_bottom && [$box xMin] <= $left && [$box xMax] >= $right ? [$box yMin] : [continue]}
+  }]]
+  set index 0
+  foreach pair [lsort -dictionary -index 0 [lmap register $registers {list [$register getName] $register}]] {
+    set register [lindex $pair 1]
+    set x [expr {$left + ($index % $columns) * $column_pitch}]
+    set y [lindex $rows [expr {2 * ($index / $columns)}]]
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    lappend broadcast $register
+    incr index
+  }
+  puts [format "place: %d broadcast registers held at x %.1f um over %s" $index \
+    [expr {$centre / double([$block getDbUnitsPerMicron])}] \
+    [join [lsort [lmap channel $channels {$channel getName}]] ","]]
+}
+
 # global placement
 # The top's cells fill a few percent of the strip, so a low density keeps each
 # group close to the partition pins it serves instead of packing them together.
 global_placement -timing_driven -density 0.45 -pad_left 1 -pad_right 1
 foreach pair $west {
   [lindex $pair 1] setPlacementStatus PLACED
+}
+foreach register $broadcast {
+  $register setPlacementStatus PLACED
 }
 
 # port buffers and electrical repair
