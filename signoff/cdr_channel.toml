@@ -56,13 +56,13 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "bc_*"
 modes = ["func", "bist"]
-input_ns = [0.03, 0.6]
+input_ns = [0.03, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bist_cmd*"
 modes = ["func", "bist"]
-input_ns = [-0.015, 0.6]
+input_ns = [0.0, 0.58]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -100,7 +100,7 @@ load_ff = 5
 [[timing.port]]
 name = "tie_rec_valid"
 modes = ["func", "bist"]
-output_ns = [-0.055, 0.7]
+output_ns = [-0.055, 0.69]
 load_ff = 5
 
 [[timing.port]]

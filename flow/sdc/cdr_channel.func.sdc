@@ -46,12 +46,12 @@ set_input_delay {*}$core -max 610 [get_ports {smp_data[*] smp_valid}]
 set_input_delay {*}$core -min 15 [get_ports {smp_data[*] smp_valid}]
 
 # broadcast
-set_input_delay {*}$core -max 600 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*]}]
+set_input_delay {*}$core -max 500 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*]}]
 set_input_delay {*}$core -min 30 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*]}]
 
 # BIST command
-set_input_delay {*}$core -max 600 [get_ports {bist_cmd[*]}]
-set_input_delay {*}$core -min -15 [get_ports {bist_cmd[*]}]
+set_input_delay {*}$core -max 580 [get_ports {bist_cmd[*]}]
+set_input_delay {*}$core -min 0 [get_ports {bist_cmd[*]}]
 
 # core reset
 set_input_delay {*}$core -max 275 [get_ports rst_core_sync_n]
@@ -64,7 +64,7 @@ set_output_delay {*}$core -max 270 [get_ports {edge_out[*]}]
 set_output_delay {*}$core -min -85 [get_ports {edge_out[*]}]
 set_output_delay {*}$core -max 100 [get_ports {tie_rec[*]}]
 set_output_delay {*}$core -min -95 [get_ports {tie_rec[*]}]
-set_output_delay {*}$core -max 700 [get_ports tie_rec_valid]
+set_output_delay {*}$core -max 690 [get_ports tie_rec_valid]
 set_output_delay {*}$core -min -55 [get_ports tie_rec_valid]
 set_output_delay {*}$core -max 445 [get_ports {bist_err[*]}]
 set_output_delay {*}$core -min -90 [get_ports {bist_err[*]}]
