@@ -44,14 +44,16 @@ foreach pair [lsort -dictionary -index 0 $west] {
 }
 puts "place: $index registers held at the west pins"
 
-# broadcast copies
+# broadcast copies and BIST command
 # Each copy of the broadcast's first stage is held in a block over the middle of the
-# four partitions it feeds, in the lowest full rows of the strip. Left free, global
-# placement kept both copies near the middle of the row, 200 um or more from the end
-# partitions' pins.
+# four partitions it feeds, in the lowest full rows of the strip, and the BIST
+# command's single stage over the middle of the row. Left free, global placement kept
+# both broadcast copies near the middle of the row, 200 um or more from the end
+# partitions' pins, and the BIST command 100 um west of the middle.
 set feeds [dict create]
 foreach channel [get_cells u_chan*] {
-  foreach register [get_fanin -to [get_pins [get_full_name $channel]/bc_*] -startpoints_only -only_cells] {
+  set pins [get_pins [list [get_full_name $channel]/bc_* [get_full_name $channel]/bist_cmd*]]
+  foreach register [get_fanin -to $pins -startpoints_only -only_cells] {
     dict lappend feeds [sta::sta_to_db_inst $register] [sta::sta_to_db_inst $channel]
   }
 }
@@ -86,7 +88,7 @@ dict for {channels registers} $copies {
     lappend broadcast $register
     incr index
   }
-  puts [format "place: %d broadcast registers held at x %.1f um over %s" $index \
+  puts [format "place: %d broadcast or BIST command registers held at x %.1f um over %s" $index \
     [expr {$centre / double([$block getDbUnitsPerMicron])}] \
     [join [lsort [lmap channel $channels {$channel getName}]] ","]]
 }
