@@ -45,15 +45,11 @@ TOP_FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t
 TOP_ECO_CLOCK_SLEW := 70
 # far clock pins within this distance of each other share one buffer (um)
 TOP_ECO_CLOCK_CLUSTER := 20
-# the repairs' transition limit on the partitions' data inputs (ps); 150 in trial t15
-# left flat setup into the partitions short, 80 in t16 closed it
-TOP_ECO_PIN_SLEW := 80
 TOP_ECO_SETUP_MARGIN := 5
 TOP_ECO_HOLD_MARGIN := 10
-# and the extra uncertainty on paths into the partitions for their own derates and the
-# slew that their views leave out (ps; 30 until trial t16)
-TOP_ECO_PARTITION_SETUP := 60
-TOP_ECO_PARTITION_HOLD := 16
+# extra hold uncertainty on paths into the partitions, which the views read up to 4 ps
+# above flat timing at FF (ps; 16 until the views carried derates)
+TOP_ECO_PARTITION_HOLD := 5
 # threshold swap rounds on the extracted layout after the ECO
 TOP_VT_ROUNDS := 4
 TOP_SETTINGS = $(foreach var,$(filter TOP_%,$(1)),$(patsubst TOP_%,%,$(var))='$($(var))')
@@ -201,15 +197,16 @@ $(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.md5
 route-groyne_cdr: $(TOP_BUILD)/route/route.odb
 
 # ECO on the routed layout
-ECO_VARIABLES := TOP_ECO_CLOCK_SLEW TOP_ECO_CLOCK_CLUSTER TOP_ECO_PIN_SLEW TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_PARTITION_SETUP \
+ECO_VARIABLES := TOP_ECO_CLOCK_SLEW TOP_ECO_CLOCK_CLUSTER TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN \
   TOP_ECO_PARTITION_HOLD TOP_VT_ROUNDS TOP_CTS_BUFFER TOP_MIN_ROUTING_LAYER \
   TOP_MAX_ROUTING_LAYER TOP_FILL_CELLS
 
 $(TOP_BUILD)/eco/inputs.md5: $(TOP_BUILD)/route/route.odb $(TOP_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/load.tcl \
-  flow/top/extract.tcl flow/top/eco.tcl flow/top/vt.tcl flow/top/reroute.tcl FORCE
+  flow/top/extract.tcl flow/top/eco.tcl flow/top/vt.tcl flow/top/reroute.tcl flow/top/swap.tcl FORCE
 	$(call stamp,'$(call TOP_SETTINGS,$(ECO_VARIABLES))')
 
 # extraction, repairs and routing of the changed nets, extraction again, threshold swaps
+# and repairs, extraction of their routed result, and swaps alone on that extraction
 $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.md5
 	@echo "eco: groyne_cdr"
 	@INPUT_DB=$(TOP_BUILD)/route/route.odb SPEF=$(@D)/routed.spef $(call top_run,$(@D)/extract.log,flow/top/extract.tcl)
@@ -221,6 +218,11 @@ $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.md5
 	SHIFT_SDC=$(TOP_SHIFT_SDC) OUT_DIR=$(@D) \
 	$(call TOP_SETTINGS,$(ECO_VARIABLES)) $(call top_run,$(@D)/vt.log,flow/top/vt.tcl)
 	@cat $(@D)/vt.txt
+	@INPUT_DB=$(@D)/vt.odb SPEF=$(@D)/vt.spef $(call top_run,$(@D)/extract_vt.log,flow/top/extract.tcl)
+	@INPUT_DB=$(@D)/vt.odb SPEF=$(@D)/vt.spef CHANNEL_LIBS='$(TOP_LIBS)' SDC=$(TOP_SDC) \
+	SHIFT_SDC=$(TOP_SHIFT_SDC) OUT_DIR=$(@D) \
+	$(call TOP_SETTINGS,$(ECO_VARIABLES)) $(call top_run,$(@D)/swap.log,flow/top/swap.tcl)
+	@cat $(@D)/swap.txt
 
 eco-groyne_cdr: $(TOP_BUILD)/eco/eco.odb
 

@@ -1,42 +1,4 @@
 # Top ECO on the routed layout, timed on its own extracted parasitics
-
-# partition views with a transition limit on their inputs
-# The views give their input pins no transition limit, so the repairs left the
-# broadcast nets' slew at the partitions' pins as it was (t12: 201 nets over 320 ps,
-# t10: up to 577 ps), while a view's input arcs are timed as if that slew were small:
-# flat timing read 82 ps less setup than the view into u_chan7 (t11). This session
-# reads run-time copies of the views whose data inputs carry ECO_PIN_SLEW. A bar on
-# the whole design instead (150 ps) rebuffered 1,313 nets, most of them inside the
-# strip. Sign-off reads the views as written.
-set views {}
-file mkdir $::env(OUT_DIR)/views
-foreach view $::env(CHANNEL_LIBS) {
-  set handle [open $view]
-  set lines [split [read $handle] "\n"]
-  close $handle
-  set copy $::env(OUT_DIR)/views/[file tail $view]
-  set handle [open $copy w]
-  set pin ""
-  set limited 0
-  foreach line $lines {
-    puts $handle $line
-    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
-      set pin $name
-    } elseif {[regexp {^\s*direction : input;} $line] && $pin ne "" && $pin ni {clk_core clk_ring}} {
-      puts $handle "      max_transition : $::env(ECO_PIN_SLEW);"
-      incr limited
-    } elseif {[regexp {^\s*(bus|cell)\(} $line]} {
-      set pin ""
-    }
-  }
-  close $handle
-  if {!$limited} {
-    error "eco: no input pin found in $view"
-  }
-  puts "eco: $limited input pins of [file tail $view] limited to $::env(ECO_PIN_SLEW) ps"
-  lappend views $copy
-}
-set ::env(CHANNEL_LIBS) $views
 source flow/top/load.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
@@ -85,12 +47,9 @@ shift_constraints
 slack_line "routed, shift"
 functional_constraints
 
-# the partitions' own derates
-# A partition's view gives each input pin a scalar setup and hold without the 5%
-# derates on the partition's own clock tree and input cells, which flat timing applies:
-# in t10 flat hold into the partitions read 16 ps worse than the view at FF. Paths
-# captured in a partition get that much more uncertainty here.
-set_clock_uncertainty -setup [expr {27 + $::env(ECO_PARTITION_SETUP)}] [get_pins u_chan*/clk_core]
+# hold into the partitions
+# Through the views, hold into a partition read up to 4 ps more at FF than flat
+# timing on the release 1.0 top, so paths captured in a partition get that margin.
 set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
 
 # connectivity before the changes

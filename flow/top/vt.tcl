@@ -15,8 +15,7 @@ foreach pattern $::env(DONT_USE) {
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
-# the same extra uncertainty into the partitions as the ECO stage
-set_clock_uncertainty -setup [expr {27 + $::env(ECO_PARTITION_SETUP)}] [get_pins u_chan*/clk_core]
+# the same hold margin into the partitions as the ECO stage
 set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
 
 set report [open $::env(OUT_DIR)/vt.txt w]
@@ -139,7 +138,6 @@ foreach miss $shift_misses {
 }
 read_sdc $::env(SDC)
 unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
-set_clock_uncertainty -setup [expr {27 + $::env(ECO_PARTITION_SETUP)}] [get_pins u_chan*/clk_core]
 set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
 slack_line "functional"
 set block [ord::get_db_block]
@@ -173,8 +171,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_wire_rc -clock -layer M5
 set_max_transition 320 [current_design]
 # The test inputs are constants under case analysis in every mode, so that no repair
-# so far has buffered their nets to the partitions' pins, which the views give no
-# limit: in trial t18 the extraction read 41 such pins over 320 ps at SS, up to
+# so far has buffered their nets to the partitions' pins, where the views give
+# test_mode and scan_en no limit and scan_in the cells' 320 ps: in trial t18 the extraction read 41 such pins over 320 ps at SS, up to
 # 3.66 ns at u_chan7/test_mode. They are free here while the repair runs.
 unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
 set slew_before [sta::max_slew_violation_count]
@@ -199,7 +197,6 @@ puts $report "slew: $slew_before pins over the limit on the extraction; repair_d
   $slew_resized resized; [sta::max_slew_violation_count] left on its estimates"
 read_sdc $::env(SDC)
 unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
-set_clock_uncertainty -setup [expr {27 + $::env(ECO_PARTITION_SETUP)}] [get_pins u_chan*/clk_core]
 set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
 slack_line "slew"
 
@@ -225,7 +222,6 @@ foreach inst [$block getInsts] {
 puts $report "hold: $hold_new new cells"
 read_sdc $::env(SDC)
 unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
-set_clock_uncertainty -setup [expr {27 + $::env(ECO_PARTITION_SETUP)}] [get_pins u_chan*/clk_core]
 set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
 
 # the registers to delay (above)
@@ -333,4 +329,6 @@ if {$slew_new || $slew_resized || $hold_new || [llength $targets]} {
   puts $report "route: no cell changed"
 }
 close $report
-write_db $::env(OUT_DIR)/eco.odb
+
+# the routed result, for the last swaps on its own extraction (swap.tcl)
+write_db $::env(OUT_DIR)/vt.odb
