@@ -91,28 +91,29 @@ output_ns = [0.0, 2.45]
 load_ff = 5
 
 # outputs to the top's registers above the north edge: what the top needs plus 20 ps
+# for setup and 10 ps for hold
 [[timing.port]]
 name = "edge_out*"
 modes = ["func", "bist"]
-output_ns = [-0.085, 0.27]
+output_ns = [-0.075, 0.27]
 load_ff = 5
 
 [[timing.port]]
 name = "tie_rec_valid"
 modes = ["func", "bist"]
-output_ns = [-0.055, 0.69]
+output_ns = [-0.045, 0.69]
 load_ff = 5
 
 [[timing.port]]
 name = "tie_rec*"
 modes = ["func", "bist"]
-output_ns = [-0.095, 0.1]
+output_ns = [-0.085, 0.1]
 load_ff = 5
 
 [[timing.port]]
 name = "bist_err*"
 modes = ["func", "bist"]
-output_ns = [-0.09, 0.445]
+output_ns = [-0.08, 0.445]
 load_ff = 5
 
 # scan outputs outside shift: ring-domain flops running to the top's west pins

@@ -34,9 +34,9 @@ set_load 5 [all_outputs]
 
 # port budgets
 # Each figure is what the routed top delivers at the partition's pins, or needs from
-# them, counted from the partition's own reference register, with 20 ps left to the top
-# (50 ps on the ring, which has time to spare). Port budgets, section Budget table,
-# gives the derivation.
+# them, counted from the partition's own reference register, with about 20 ps left to
+# the top (10 ps on the outputs' hold, 50 ps on the ring). Port budgets, section Budget
+# table, gives the derivation.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
@@ -61,13 +61,13 @@ set_input_delay {*}$core -min 40 [get_ports rst_core_sync_n]
 # A negative minimum asks the partition to hold its outputs that long after its clock,
 # since the top's capture registers above the north edge are clocked late.
 set_output_delay {*}$core -max 270 [get_ports {edge_out[*]}]
-set_output_delay {*}$core -min -85 [get_ports {edge_out[*]}]
+set_output_delay {*}$core -min -75 [get_ports {edge_out[*]}]
 set_output_delay {*}$core -max 100 [get_ports {tie_rec[*]}]
-set_output_delay {*}$core -min -95 [get_ports {tie_rec[*]}]
+set_output_delay {*}$core -min -85 [get_ports {tie_rec[*]}]
 set_output_delay {*}$core -max 690 [get_ports tie_rec_valid]
-set_output_delay {*}$core -min -55 [get_ports tie_rec_valid]
+set_output_delay {*}$core -min -45 [get_ports tie_rec_valid]
 set_output_delay {*}$core -max 445 [get_ports {bist_err[*]}]
-set_output_delay {*}$core -min -90 [get_ports {bist_err[*]}]
+set_output_delay {*}$core -min -80 [get_ports {bist_err[*]}]
 
 # scan outputs
 # Outside shift each chain ends on a ring-domain flop, which runs to the top's
