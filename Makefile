@@ -124,13 +124,14 @@ $(BUILD)/%/cts/cts.odb: $(BUILD)/%/cts/inputs.md5
 	@cat $(@D)/report.txt
 
 # routing
-$(BUILD)/%/route/inputs.md5: $(BUILD)/%/cts/cts.odb flow/route.tcl flow/load.tcl flow/sdc/%.func.sdc flow/sdc/%.shift.sdc FORCE
+$(BUILD)/%/route/inputs.md5: $(BUILD)/%/cts/cts.odb flow/route.tcl flow/load.tcl flow/sdc/%.func.sdc flow/sdc/%.shift.sdc \
+  flow/sdc/%.repair.sdc FORCE
 	$(call stamp,'$(call stage_settings,$*,ROUTE)')
 
 $(BUILD)/%/route/route.odb: $(BUILD)/%/route/inputs.md5
 	@echo "routing: $*"
 	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/cts/cts.odb SDC=flow/sdc/$*.func.sdc SHIFT_SDC=flow/sdc/$*.shift.sdc \
-	$(call settings,$*) $(call run,$(@D)/route.log,flow/route.tcl)
+	REPAIR_SDC=flow/sdc/$*.repair.sdc $(call settings,$*) $(call run,$(@D)/route.log,flow/route.tcl)
 	@cat $(@D)/report.txt
 
 # final database, netlist, parasitics, layout and views for the top

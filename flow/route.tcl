@@ -34,7 +34,9 @@ slack_line "global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
+read_sdc $::env(REPAIR_SDC)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_in[*]}]
 read_sdc $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
