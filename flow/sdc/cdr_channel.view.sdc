@@ -27,6 +27,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_input_transition -max 80 [all_inputs -no_clocks]
 set_input_transition -min 0 [all_inputs -no_clocks]
 
+# samples
+# The sample pins stand over the top's own sample pins, behind its input buffers, and
+# reached at most 40.3 ps at SS on the release 1.0 top. A 50 ps bar takes 10 ps of the
+# slew penalty out of their setup arcs, where the samples have the least room.
+set_input_transition -max 50 [get_ports {smp_data[*] smp_valid}]
+
 # scan inputs
 # The top never buffers the chains' links, which carry up to 232 ps at SS. They keep
 # the cells' own 320 ps: their arcs only serve shift, which has nanoseconds to spare.

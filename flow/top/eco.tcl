@@ -50,6 +50,10 @@ functional_constraints
 # hold into the partitions
 # Through the views, hold into a partition read up to 4 ps more at FF than flat
 # timing on the release 1.0 top, so paths captured in a partition get that margin.
+# An uncertainty on a clock pin replaces the clock's own for setup too, so the
+# constraints' 27 ps is set there again: without it these paths lost 27 ps of
+# setup uncertainty in every repair.
+set_clock_uncertainty -setup 27 [get_pins u_chan*/clk_core]
 set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
 
 # connectivity before the changes

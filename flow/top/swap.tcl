@@ -15,6 +15,7 @@ foreach corner {slow fast} {
 proc functional {} {
   read_sdc $::env(SDC)
   unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
+  set_clock_uncertainty -setup 27 [get_pins u_chan*/clk_core]
   set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
 }
 proc shift {} {

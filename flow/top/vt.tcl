@@ -16,6 +16,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
 # the same hold margin into the partitions as the ECO stage
+set_clock_uncertainty -setup 27 [get_pins u_chan*/clk_core]
 set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
 
 set report [open $::env(OUT_DIR)/vt.txt w]
@@ -138,6 +139,7 @@ foreach miss $shift_misses {
 }
 read_sdc $::env(SDC)
 unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
+set_clock_uncertainty -setup 27 [get_pins u_chan*/clk_core]
 set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
 slack_line "functional"
 set block [ord::get_db_block]
@@ -197,6 +199,7 @@ puts $report "slew: $slew_before pins over the limit on the extraction; repair_d
   $slew_resized resized; [sta::max_slew_violation_count] left on its estimates"
 read_sdc $::env(SDC)
 unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
+set_clock_uncertainty -setup 27 [get_pins u_chan*/clk_core]
 set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
 slack_line "slew"
 
@@ -222,6 +225,7 @@ foreach inst [$block getInsts] {
 puts $report "hold: $hold_new new cells"
 read_sdc $::env(SDC)
 unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
+set_clock_uncertainty -setup 27 [get_pins u_chan*/clk_core]
 set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_chan*/clk_core]
 
 # the registers to delay (above)
