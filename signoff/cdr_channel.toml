@@ -50,7 +50,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "smp_*"
 modes = ["func", "bist"]
-input_ns = [0.015, 0.61]
+input_ns = [-0.03, 0.52]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

@@ -42,8 +42,11 @@ set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 
 # samples
-set_input_delay {*}$core -max 610 [get_ports {smp_data[*] smp_valid}]
-set_input_delay {*}$core -min 15 [get_ports {smp_data[*] smp_valid}]
+# The partition pads the samples' hold itself. The top's south band under the row is
+# 4.32 um tall, and a 15 ps minimum left it over 2,000 hold buffers that it could not
+# route (trial t21a).
+set_input_delay {*}$core -max 520 [get_ports {smp_data[*] smp_valid}]
+set_input_delay {*}$core -min -30 [get_ports {smp_data[*] smp_valid}]
 
 # broadcast
 set_input_delay {*}$core -max 500 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*]}]
