@@ -91,37 +91,40 @@ Partition views
 
 The top reads the partition through the views that ``flow/views.tcl`` writes
 from the routed partition into ``build/cdr_channel/views``, one corner a session
-and from ``flow/sdc/cdr_channel.view.sdc``. That file propagates both clocks
-through the partition's own tree and sets no driving cell, load, derate or
-uncertainty, since the top applies its own to these arcs. It also holds
-``test_mode`` and ``scan_en`` at 0, so the top times the partitions with their
-functional arcs in every mode. The partition's insertion from each clock pin to
-its earliest and latest sink is carried on the pin as ``min_clock_tree_path``
-and ``max_clock_tree_path``.
+and from ``flow/sdc/cdr_channel.view.sdc``. The same files are handed off. That
+SDC propagates both clocks through the partition's own tree and gives the clock
+pins no driving cell, which ``write_timing_model`` would add to every arc. It
+holds ``test_mode`` and ``scan_en`` at 0, so the top times the partitions with
+their functional arcs in every mode. The partition's insertion from each clock
+pin to its earliest and latest sink is carried on the pin as
+``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-The views give each input pin a scalar setup and hold, taken with an ideal edge
-at the pin, and no transition limit. Without a limit of its own the top neither
-repaired nor checked the slew at the partition's pins, and in t10 it reached
-577 ps at ``u_chan7/bc_phase[21]`` and 4.4 ns on the far partitions' ``scan_en``
-and ``test_mode``, where the cells behind the pins are characterized to 320 ps. A
-150 ps limit in the views broke the top's routing stage in trial t13 (Top: an
-ECO stage on the extracted layout, and the shift exception, section The partition
-pins' transition (t13)). The top's ECO stage now reads run-time copies of the views
-whose 249 input pins other than the clocks carry an 80 ps limit, and repairs to
-it on the extracted layout (Top: the ECO stage's estimates, a slew limit on the
-partitions' pins, threshold swaps, and flat timing's port reference). That limit
-is the top's transition budget at the partition's 241 data pins. The scan and
-test controls carry it as well, but as constants under case analysis they are not
-repaired there. The threshold stage lifts their case analysis and repairs their
-nets to the cells' 320 ps instead (Clean run of
-71f266d (partition p5, top t18), and slew and hold repair on the extracted wires,
-section The threshold stage's repairs). Within a limit the slew still
-costs the partition's first cells delay that the scalar arcs leave out, and the
-partition's 5% derates are not in the arcs either: at a 150 ps limit flat timing
-read 40 ps more from ``u_chan7/bc_phase[21]`` to its register, at 99.9 ps of
-slew, than the partition read alone from an ideal edge (trial t14). The ECO
-stage therefore repairs paths captured in a partition with 60 ps more setup
-uncertainty than the top's own, and 16 ps more hold uncertainty.
+The views carry what the top needs to time and repair against them as written:
+
+* Setup and hold arcs with the partition's derates (5% on cells and nets, 10% on
+  the SRAMs). ``write_timing_model`` leaves derates out of its constraint arcs,
+  so the script times every data input with and without them, from a zero input
+  delay, and adds the slack that the derates cost to each arc. At SS the setup
+  arcs grew by about 44 ps at the median (64 ps at most) against the release 1.0
+  views, and the hold arcs by about 17 ps. The clock-to-output arcs stay as
+  written, because one table can't hold both an early and a late figure.
+* An 80 ps ``max_transition`` on the 245 data inputs, and setup arcs timed at
+  that transition (hold arcs at an ideal edge), so that a scalar arc holds for
+  any slew the top may bring within the limit. ``scan_in`` keeps the cells' own
+  320 ps, because the top never buffers the chains' links and those arcs only
+  serve shift. ``test_mode`` and ``scan_en`` start no arc and carry no limit.
+* A ``max_capacitance`` on each of the 167 outputs, the driving cell's limit less
+  the partition's own wire and pins (90.3 to 92.0 fF).
+
+The top reads these views in every stage and in sign-off. Timed with them on the
+release 1.0 top, the paths into the partitions read 7 to 29 ps less setup at SS
+than flat timing, and up to 4 ps more hold at FF. The top's repairs therefore add
+5 ps of hold uncertainty on paths captured in a partition and nothing for setup,
+where release 1.0 added 16 and 60 ps to run-time copies of views that had neither
+the derates nor a limit. Paths out of the partitions read about 9.5 ps more hold
+at FF through the views than flat, because the clock-to-output arcs carry no
+early derate. The partition's output budgets ask it to hold its registered
+outputs 55 to 95 ps after its edge, which leaves flat timing that margin.
 
 .. list-table:: Clock tree paths in the views of run p7 (rise, ps, no derate)
    :header-rows: 1

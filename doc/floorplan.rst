@@ -65,10 +65,11 @@ The eight partitions stand in one row along the south edge in channel order,
 west to east, with 8.64 um channels, so each partition sits right above its own
 129 sample pins. The top's logic fills a strip along the north edge. Each
 channel's record registers and ``tie_data`` pins lie right above its
-partition, the loop and the broadcast register's two copies lie in the middle of
-the strip (run t10: the west copy at x = 265 to 469 um, the east one at 378 to
-518 um),
-and the ring node, the reset synchronizers and the BIST status lie next to the
+partition, and the loop lies in the middle of the strip. The broadcast register's
+two copies are held over the middle of the four partitions each one feeds
+(x = 220 to 240 um and 670 to 689 um) and the BIST command's stage over the middle
+of the row, by ``flow/top/place.tcl``, which finds them from the partitions' pins.
+The ring node, the reset synchronizers and the BIST status lie next to the
 west pins. The 55 x 55 um keep-out takes the northeast corner on every layer,
 power included, so the row ends short of the east edge. The top routes signals
 on M1 to M7 and carries its power on M8 and M9.

@@ -175,14 +175,14 @@ and does not contain.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command (about 25 minutes): model tests, sign-off of lock, design, bench, mutants and coverage at both levels, the four-state check, partition synthesis, global placement and scan, top synthesis, early sign-off of both levels, and the floorplan and chain checks |
+| `bash .ci/run` | the test command (about 25 minutes): model tests, sign-off of lock, design, bench, mutants and coverage at both levels, the four-state check, the budget check's cases, partition synthesis, global placement and scan, top synthesis, early sign-off of both levels, and the floorplan and chain checks |
 | `make place-cdr_channel` | the partition through detailed placement |
 | `make place-groyne_cdr` | the top through detailed placement |
 | `make final-cdr_channel`, `make final-groyne_cdr` | each level to GDS, with the partition's LEF and Liberty views for the top |
 | `make signoff` | both levels to GDS, `signoff run` at both levels (the partition's beside the top's flow), then the project's own checks side by side; each step's exit status goes to build/signoff/status/, and the target fails if any step failed or did not run |
 | `make handoff` | the hand-off views of both levels from their final databases into build/handoff/LEVEL/ (set HANDOFF_DIR to move it): GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF (ASAP7 has one extraction model), the SDC of each mode and the pin order; reruns no stage of the flow and is not part of CI |
-| `make pin-arrival` | after `make signoff`, the latest data arrival at the partitions' input pins at SS and the earliest at FF, counted from the top's mean clock arrival, into build/groyne_cdr/final/pin_arrival.CORNER.txt; these are the figures that Port budgets compares with the partition's budgets |
-| `make chains scan-shift flat-timing targets ir-spread` | the project's own checks: chain balance and structure over both levels, a scan shift simulation through every chain of each level and of the top with the partitions' netlists inside, flat timing across both levels, the targets that `signoff` does not measure, and the top's IR drop with the partitions' current spread along their supply pins |
+| `make chains scan-shift flat-timing targets ir-spread budgets` | the project's own checks: chain balance and structure over both levels, a scan shift simulation through every chain of each level and of the top with the partitions' netlists inside, flat timing across both levels, the targets that `signoff` does not measure, the top's IR drop with the partitions' current spread along their supply pins, and what the top delivers at each partition's pins against that partition's budgets (after `make signoff`, which runs them all) |
+| `make budgets-case` | the budget check on its two committed cases, one of which must fail |
 | `python3 -m pytest tests` | the reference model's tests |
 | `python3 scripts/xcheck.py` | the four-state reset check in Icarus |
 | `python3 model/make_cases.py` | regenerates the vector cases |
