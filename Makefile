@@ -135,12 +135,18 @@ $(BUILD)/%/route/route.odb: $(BUILD)/%/route/inputs.md5
 	@cat $(@D)/report.txt
 
 # final database, netlist, parasitics, layout and views for the top
-$(BUILD)/%/final/inputs.md5: $(BUILD)/%/route/route.odb flow/finish.tcl flow/load.tcl flow/sdc/%.func.sdc FORCE
+# Drivers of pins over their slew limit on the extraction take a faster twin first.
+$(BUILD)/%/final/inputs.md5: $(BUILD)/%/route/route.odb flow/top/extract.tcl flow/slew.tcl flow/finish.tcl flow/load.tcl \
+  flow/sdc/%.func.sdc FORCE
 	$(call stamp,'$(call stage_settings,$*,FINAL)')
 
 $(BUILD)/%/final/final.odb: $(BUILD)/%/final/inputs.md5
 	@echo "final: $*"
-	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/route/route.odb SDC=flow/sdc/$*.func.sdc \
+	@INPUT_DB=$(BUILD)/$*/route/route.odb SPEF=$(@D)/routed.spef $(call run,$(@D)/extract.log,flow/top/extract.tcl)
+	@OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/route/route.odb SPEF=$(@D)/routed.spef SDC=flow/sdc/$*.func.sdc \
+	$(call run,$(@D)/slew.log,flow/slew.tcl)
+	@cat $(@D)/slew.txt
+	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(@D)/swapped.odb SDC=flow/sdc/$*.func.sdc \
 	$(call settings,$*) $(call run,$(@D)/finish.log,flow/finish.tcl)
 	@cat $(@D)/report.txt
 
