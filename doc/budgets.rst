@@ -4,22 +4,21 @@ Port budgets
 Each ``cdr_channel`` partition is timed alone against delays at its pins, and the
 top is then timed with the partition's Liberty views in place of its layout. The
 budgets below are where the two levels meet. Sign-off checks each level against
-its own constraints and does not compare the two, so each budget is derived here
-from the top's floorplan and clock tree and checked against what the routed top
-delivers.
+its own constraints and does not compare the two, so ``make budgets``, one of the
+project's checks in ``make signoff``, measures what the routed top delivers at every
+copy's pins in that copy's own frame and fails when any group misses its budget at
+either end (section Budget table).
 
-Every budget counts from the mean clock arrival over the registers of the level
-that owns the constraint. The constraints take that point from the sign-off
-tool's ``at_mean_arrival``, which gives the clock alone before the tree is built
-and a reference register at the mean arrival once it is. An input delay of
-500 ps on a partition pin therefore means that the data reaches the pin 500 ps
-after the partition's registers, on average, see the launching edge. Sign-off
-also holds the registers on port paths within 5% of the period (44.4 ps for
-``clk_core``) of that mean.
+A budget counts from the reference register of the level that owns the
+constraint. The constraints take it from the sign-off tool's ``at_mean_arrival``,
+which gives the clock alone before the tree is built and a register at the mean
+arrival once it is. Sign-off also holds the registers on port paths within 5% of
+the period (44.4 ps for ``clk_core``) of that mean.
 
-The figures come from the release run, partition run p7 (M6 straps at 2.7 um)
-and top run t20, and from their sign-off runs and project checks (Release run
-of 032d70b), unless a figure names another run.
+The figures come from the partition run p11 and the top run t21 of the release
+candidate, and from their sign-off runs and project checks (Release candidate run
+of d1d55f6), unless a figure names another run. Figures of release 1.0 (p7, t20)
+are marked as such.
 
 Clocks and latency
 ------------------
@@ -70,21 +69,20 @@ strip's supply drop. ``clk_ring`` aims no earlier than ``clk_core``, because in
 shift both clocks come from one tester clock and a ring tree ahead of the core
 tree puts every synchronizer crossing under hold repair.
 
-In run t20 the trees came out as follows (tree stage's log, placement
+In run t21 the trees came out as follows (tree stage's log, placement
 parasitics, SS)::
 
     cts: clk_core trunk with 24 leaves, 2390 registers, 8 partition pins
     cts: clk_ring trunk with 9 leaves, 317 registers, 8 partition pins
-    cts: clk_core pass 2, partitions' registers 893.1 ps, leaves 882.6 to 902.0 ps, broadcast 701.9 ps
-    cts: clk_ring pass 2, partitions' registers 900.6 ps, leaves 887.8 to 898.2 ps, broadcast 0.0 ps
+    cts: clk_core pass 2, partitions' registers 905.9 ps, leaves 898.8 to 913.2 ps, broadcast 724.9 ps
+    cts: clk_ring pass 2, partitions' registers 898.7 ps, leaves 896.4 to 908.5 ps, broadcast 0.0 ps
 
 The 24 ``clk_core`` leaves are the 14 fourth-level leaves that have registers
 near them, the broadcast and loop leaves and the eight record leaves. The
-broadcast leaf reached 191 ps of its 250 ps lead in this estimate. Hung on a
-third-level node it arrives at 702 ps, and a chain can delay a leaf but not
-advance it. In sign-off the BIST command registers are clocked 122.2 to 177.3 ps
-ahead of the top's ``clk_core`` mean at SS (latency table below). The flow does
-not report how many chain stages each leaf and partition pin received.
+broadcast leaf reached 181 ps of its 250 ps lead in this estimate. Hung on a
+third-level node it arrives at 725 ps, and a chain can delay a leaf but not
+advance it. The flow does not report how many chain stages each leaf and
+partition pin received.
 
 Partition views
 ~~~~~~~~~~~~~~~
@@ -126,7 +124,7 @@ at FF through the views than flat, because the clock-to-output arcs carry no
 early derate. The partition's output budgets ask it to hold its registered
 outputs 55 to 95 ps after its edge, which leaves flat timing that margin.
 
-.. list-table:: Clock tree paths in the views of run p7 (rise, ps, no derate)
+.. list-table:: Clock tree paths in the views of run p11 (rise, ps, no derate)
    :header-rows: 1
 
    * - Clock pin
@@ -134,13 +132,13 @@ outputs 55 to 95 ps after its edge, which leaves flat timing that margin.
      - TT min / max
      - FF min / max
    * - ``clk_core``
-     - 140.7 / 254.3
-     - 110.7 / 200.5
-     - 92.8 / 170.1
+     - 148.1 / 259.3
+     - 117.4 / 204.4
+     - 99.1 / 173.5
    * - ``clk_ring``
-     - 97.5 / 115.9
-     - 74.2 / 89.3
-     - 60.7 / 74.1
+     - 97.5 / 116.8
+     - 74.7 / 89.9
+     - 61.4 / 74.6
 
 Latency each side assumes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,151 +159,218 @@ arrivals of the top's register groups that drive the partitions.
      - SS
      - TT
      - FF
-   * - partition, ``clk_core`` mean, run p7
-     - 282.9
-     - 206.0
-     - 164.9
-   * - partition, ``clk_ring`` mean, run p7
-     - 145.8
-     - 104.9
-     - 81.7
-   * - top, ``clk_core`` mean, run t20
-     - 807.0
-     - 620.1
-     - 511.1
-   * - top, ``clk_ring`` mean, run t20
-     - 935.3
-     - 729.7
-     - 608.1
-   * - top broadcast copy ``side[0]``, run t20
-     - 808.4 to 832.4
-     - 617.4 to 639.4
-     - 506.2 to 526.8
-   * - top broadcast copy ``side[1]``, run t20
-     - 800.7 to 828.6
-     - 615.7 to 636.1
-     - 507.3 to 523.7
-   * - top BIST command (``bist_cmd``, broadcast leaf), run t20
-     - 629.7 to 684.8
-     - 491.8 to 536.5
-     - 412.2 to 450.5
-   * - top records (``tie_data``, ``tie_valid``), run t20
-     - 773.9 to 820.0
-     - 590.1 to 628.9
-     - 483.3 to 517.7
+   * - partition, ``clk_core`` mean, run p11
+     - 294.0
+     - 213.4
+     - 170.6
+   * - partition, ``clk_ring`` mean, run p11
+     - 152.0
+     - 108.1
+     - 83.9
+   * - top, ``clk_core`` mean, run t21
+     - 817.5
+     - 627.7
+     - 517.0
+   * - top, ``clk_ring`` mean, run t21
+     - 952.0
+     - 745.4
+     - 623.0
+   * - top broadcast copy ``side[0]``, run t21
+     - 823.3 to 854.6
+     - 638.2 to 656.7
+     - 530.1 to 541.6
+   * - top broadcast copy ``side[1]``, run t21
+     - 780.4 to 794.1
+     - 594.4 to 608.3
+     - 485.8 to 499.4
+   * - top BIST command (``bist_cmd``, broadcast leaf), run t21
+     - 713.3 to 714.8
+     - 585.2 to 586.8
+     - 509.0 to 510.8
+   * - top records (``tie_data``, ``tie_valid``), run t21
+     - 768.4 to 842.7
+     - 584.9 to 646.0
+     - 477.6 to 531.4
 
 The two levels' means do not add up directly. The partition's means count from
 the input of its BUFx2 model, and sign-off reads neither the top's arrivals at the
-partitions' clock pins nor the partitions' registers in place. In the tree
-stage's estimate after its repairs (``build/groyne_cdr/cts/report.txt`` of run
-t20, placement parasitics, SS) the partition pins see ``clk_core``
-at 628.4 to 640.8 ps and ``clk_ring`` at 783.9 to 793.3 ps, and the balancing
-put the partitions' latest ``clk_core`` registers at 893.1 ps against leaf means
-of 882.6 to 902.0 ps, so the two levels were aimed at the same point. The
-routed top came out differently. In sign-off its ``clk_ring`` mean lies 128.3 ps
-after its ``clk_core`` mean at SS, where the tree stage's estimate had them
-12.8 ps apart (897.9 and 885.1 ps after repair). On the extracted top at SS
-(``make pin-arrival``, section Figures), the partitions' ``clk_core`` pins see
-their latest edge at 505.8 to 566.8 ps and their ``clk_ring`` pins at 788.7 to
-835.6 ps, 261 to 283 ps later, with ``u_chan7`` the earliest for both clocks.
+partitions' clock pins nor the partitions' registers in place. ``make budgets``
+joins them for each copy (section The frame).
 
-None of this is part of a budget. A later top clock helps the partitions'
-outputs into the top at setup and costs them hold, and it costs the broadcast
-into the partitions at setup. Flat timing counts it directly (section
-Figures).
+Budget table
+------------
 
-Partition budgets
------------------
+The partition's constraints (``flow/sdc/cdr_channel.func.sdc`` and ``.bist.sdc``,
+which differ only in their comments) set the partition's budgets, and
+``signoff/cdr_channel.toml`` holds the same figures as ``[[timing.port]]`` entries,
+to which sign-off holds the constraints. The top's own port budgets are the
+specification's (``signoff/groyne_cdr.limits.toml``), except the 1.6 ns on
+``scan_out`` outside shift, which ``signoff/groyne_cdr.toml`` adds.
 
-The partition's constraints (``flow/sdc/cdr_channel.func.sdc``, ``.bist.sdc``
-and ``.shift.sdc``) set these delays, and ``signoff/cdr_channel.toml`` holds the
-same figures as ``[[timing.port]]`` entries, to which sign-off holds the
-constraints. The functional and BIST constraints differ only in their comments.
+Each partition budget is derived from what the routed top of release 1.0 (run
+t20) delivered at the partition's pins, or needed from them, counted in the
+partition's own frame, with a margin left to the top (Port budgets measured in the
+partition's own frame, and derived anew). ``make budgets`` checks the release's top
+against them in all eight copies, at SS for the maximum and at FF for the minimum.
+Its margin is the budget less the worst delivery over the eight copies (the
+worst copy is named where it misses), and the partition's slack is its own
+sign-off's worst path through that group. For the top's own ports the table gives
+the top's sign-off slack instead. The check failed on five groups in the release
+candidate (section Figures). Both are
+from the release run, setup at SS and hold at FF in the functional mode, and the
+bist mode gives the same figures.
 
-.. list-table:: Partition port delays (ps)
+.. list-table:: Budgets and both levels against them (ps; release run p11 and t21)
    :header-rows: 1
-   :widths: 34 10 10 10 10 26
+   :widths: 22 10 10 26 16 16
 
    * - Ports
-     - Dir
-     - Clock
-     - Max
-     - Min
-     - Modes
+     - Direction, clock
+     - Max / min
+     - Derivation
+     - Top: margin, setup / hold
+     - Partition: slack, setup / hold
    * - ``smp_data``, ``smp_valid``
-     - in
-     - clk_core
-     - 430
-     - 0
-     - func, bist
+     - in, clk_core
+     - 520 / -30
+     - t20's 586 / 35 less the top's own hold padding; the partition pads instead
+     - -54.9 / +36.4
+     - +18.0 / +13.6
    * - ``bc_phase``, ``bc_freq``, ``bc_dev``, ``bc_delay``
-     - in
-     - clk_core
-     - 500
-     - 30
-     - func, bist
+     - in, clk_core
+     - 500 / 30
+     - t20's 626 / 76 with the copies in the middle; over their halves about 150 ps earlier at the ends
+     - -4.8 (``bc_freq``, ``u_chan0``) / +43.0
+     - +66.6 / +39.1
    * - ``bist_cmd``
-     - in
-     - clk_core
-     - 500
-     - 30
-     - func, bist
+     - in, clk_core
+     - 580 / 0
+     - t20's 585 / 9.4, the stage now over the middle of the row
+     - -42.0 (``u_chan7``) / +88.7
+     - +14.2 / +10.6
    * - ``rst_core_sync_n``
-     - in
-     - clk_core
-     - 200
-     - 0
-     - func, bist
-   * - ``rst_ring_sync_n``, ``ring_in``, ``ring_in_frame``
-     - in
-     - clk_ring
-     - 2000
-     - 0
-     - func, bist
-   * - ``edge_out``, ``tie_rec``, ``tie_rec_valid``, ``bist_err``
-     - out
-     - clk_core
-     - 150
-     - 0
-     - func, bist
+     - in, clk_core
+     - 275 / 40
+     - t20's 254 / 64 with 20 ps
+     - +1.8 / -0.5 (``u_chan1``)
+     - +15.2 / +48.2
+   * - ``rst_ring_sync_n``
+     - in, clk_ring
+     - 200 / 35
+     - t20's 155 / 56 with about 50 ps
+     - +1.5 / +31.1
+     - +3416.8 / +99.8
+   * - ``ring_in``, ``ring_in_frame``
+     - in, clk_ring
+     - 300 / 40
+     - t20's 249 / 63 with about 50 ps
+     - +15.2 / +27.0
+     - +2786.4 / +97.4
+   * - ``edge_out``
+     - out, clk_core
+     - 270 / -75
+     - t20's need 249 / -62 with 20 and 10 ps
+     - +39.6 / +8.6
+     - +307.0 / +16.2
+   * - ``tie_rec``
+     - out, clk_core
+     - 100 / -85
+     - t20's need 78 / -73 with 20 and 10 ps
+     - +15.0 / +9.1
+     - +413.7 / +25.0
+   * - ``tie_rec_valid``
+     - out, clk_core
+     - 690 / -45
+     - t20's need 677 / -32 with 13 and 10 ps
+     - +112.2 / +8.6
+     - +0.9 / +26.4
+   * - ``bist_err``
+     - out, clk_core
+     - 445 / -80
+     - t20's need 423 / -69 with 20 and 10 ps
+     - +110.7 / -37.8 (``u_chan4``)
+     - +137.8 / +19.5
    * - ``ring_out``, ``ring_out_frame``
-     - out
-     - clk_ring
-     - 2000
-     - 0
-     - func, bist
-   * - ``scan_out``
-     - out
-     - clk_ring
-     - 2000
-     - 0
-     - func, bist
-   * - every core input, ``scan_in``, core outputs
-     - both
-     - clk_core
-     - 5000
-     - 0
-     - shift
-   * - ring inputs and outputs, ``scan_out``
-     - both
-     - clk_ring
-     - 5000
-     - 0
-     - shift
+     - out, clk_ring
+     - 2450 / 0
+     - t20's need 2384 / 25 with about 50 ps
+     - +123.6 / +9.4
+     - +1316.2 / +67.6
+   * - ``scan_out`` outside shift
+     - out, clk_ring
+     - 2350 / 0
+     - t20's need 2295 / 18 with about 50 ps
+     - +99.4 / +12.6
+     - +1429.7 / +65.7
+   * - every partition pin in shift
+     - both, both clocks
+     - 5000 / 0
+     - the tester's 4 ns and up to 1 ns across the top
+     - not checked
+     - +520.9 / +3.1 (release 1.0)
+   * - top ``smp_*``
+     - in, clk_core
+     - 400 / 0
+     - specification (the demultiplexer is adjacent)
+     - slack -68.0 / +13.6, through the views
+     - 
+   * - top ``tie_*``
+     - out, clk_core
+     - 445 / 0
+     - specification (the memory controller sits across the die)
+     - slack +238.1 / +9.3
+     - 
+   * - top ``ring_*``, ``bist_done``, ``bist_fail``, ``scan_out``
+     - both, clk_ring
+     - 1600 / 0
+     - specification (the control processor's ring), ``scan_out`` in ``signoff/groyne_cdr.toml``
+     - slack in +1384.0 / +25.8, out +1474.7 / +412.1, ``bist_done`` +2242.9 / +49.5
+     - 
+   * - top ``rst_core_n``, ``rst_ring_n``
+     - in, none
+     - 888.89 into the synchronizer
+     - asynchronous, bounded to a core period
+     - slack +811.1
+     - 
+   * - top, every port in shift
+     - both, both clocks
+     - 4000 / 0
+     - tester timing at 10 ns
+     - not listed here
+     - 
 
-Every input, clock pins included, is driven by a BUFx2 and every output loads
-5 fF. ``test_mode`` and ``scan_en`` are held by case analysis (0 in func and
-bist, 1 in shift), ``scan_in`` is held at 0 outside shift, and both resets are
-held inactive in shift.
+Setup is read at SS and hold at FF, from sign-off's list of timed endpoints at
+each level (``build/signoff/LEVEL/timing/func/CORNER/sta.tsv``), which gives the
+worst path into every endpoint, grouped by the port or partition pin at which
+that path starts or ends.
+
+The frame
+~~~~~~~~~
+
+A partition's budgets count from its reference register, the register that
+``at_mean_arrival`` picks at the mean of its register clock arrivals. OpenSTA
+counts a ``-reference_pin`` delay from that register's late arrival in max checks
+and its early arrival in min checks. ``make budgets`` therefore takes, for each
+copy, the late (SS) or early (FF) arrival at its clock pin in the top's timing, adds
+the latency from the partition's clock port to its reference register in the
+partition's own session, and takes off that session's arrival at the clock port,
+which is the BUFx2 that models the top's driver (about 62 ps at SS) and which the
+top's pin arrival already holds. An input budget of 500 ps therefore means that the
+data reaches the pin at most 500 ps after the partition's reference register sees
+the launching edge. For an output, the top's need is the frame plus the period, less
+the partition's 27 ps setup uncertainty and the top's required time at the pin, and
+its hold need is the frame plus 8 ps less the top's earliest required time.
 
 Samples
 ~~~~~~~
 
 The top's budget at its south pins is 400 ps. Each sample pin of the top sits
-right under the partition pin it feeds, on the same layer, so the wire between
-them is the 4.32 um south band. The partition adds 30 ps for the top's input
-buffer and up to 10 um of wire, which gives 430 ps. The 0 ps minimum follows
-the top's own.
+right under the partition pin it feeds, behind the top's input buffer, so the top
+adds little more than that buffer and the difference between its own reference and
+the partition's. The partition pads the samples' hold inside, where it has room,
+and the minimum of -30 ps lets it. With a positive minimum the top has to pad them
+in its 4.32 um band under the row, which in trial t21a took over 2,000 hold buffers
+that did not route.
 
 Broadcast and BIST command
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,186 +381,51 @@ stages (groyne-cdr specification, sections Phase broadcast and Built-in
 self-test). The top's stage of the broadcast has two copies (``side[0]`` and
 ``side[1]`` in ``rtl/phase_bcast.sv``). The first feeds partitions 0 to 3 and
 the second partitions 4 to 7. Both are loaded from the same source in the same
-cycle, so all eight partitions see the same values in the same cycle, and
-the loop keeps its 11 register stages from every partition to every partition.
+cycle, so all eight partitions see the same values in the same cycle, and the
+loop keeps its 11 register stages from every partition to every partition.
 Synthesis keeps the two copies apart (``flow/synth.tcl``, with the partitions as
-black boxes), since it would otherwise merge equal registers into one. The BIST command has a single copy.
-
-The 500 ps was derived for a single stage at the middle of the strip, up to four
-partition pitches (449 um) and about 515 um of wire from the farthest partition
-pins. A copy placed over the middle of its own four partitions would be at most
-two pitches (225 um) from its farthest pin, so the same budget leaves the
-broadcast more room, while the BIST command still crosses half the row.
-
-The minimum is 30 ps in func and bist and 0 ps in shift. It assumes a top
-register clocked at the top's mean edge, so that at least a flop's
-clock-to-output at FF lies between the mean and the data at the pin, and the
-partition needs less hold padding on its pins. The routed top does not keep
-that assumption. The BIST command registers stand on the broadcast leaf, 61 to
-99 ps ahead of the mean at FF (latency table), and the broadcast
-copies spread around the mean. The earliest BIST command data reach the
-partition pins 48.5 ps before the top's mean at FF, and the earliest broadcast
-data 6.5 ps after it (section Figures). The interface
-still meets hold end to end, because the partitions' pin registers are clocked
-late enough. The top's hold check through the views reads +27.9 ps for the BIST
-command and +85.1 ps for the broadcast at FF, and flat timing meets hold on
-every path into the partitions.
-
-In run t20 the view-based timing of the top gives these setup slacks at SS
-into each partition's pin registers:
-
-.. list-table:: Setup at SS into the partitions' pin registers, run t20 (ps)
-   :header-rows: 1
-
-   * - Partition
-     - Broadcast
-     - BIST command
-   * - ``u_chan0``
-     - +49.5
-     - +237.5
-   * - ``u_chan1``
-     - +104.9
-     - +294.6
-   * - ``u_chan2``
-     - +228.6
-     - +425.6
-   * - ``u_chan3``
-     - +340.4
-     - +540.3
-   * - ``u_chan4``
-     - +348.5
-     - +401.8
-   * - ``u_chan5``
-     - +213.1
-     - +315.1
-   * - ``u_chan6``
-     - +113.9
-     - +163.7
-   * - ``u_chan7``
-     - +53.7
-     - +80.1
-
-Both meet at every partition. The slack is largest at ``u_chan3`` and
-``u_chan4`` and smallest at the ends of the row, because the placer kept both
-copies near the middle of the row, next to the loop that feeds them, rather than
-over their own halves. In t20 the ``side[0]`` registers lie at x = 265 to 469 um
-and the ``side[1]`` registers at 378 to 518 um, as in every run since t10.
-
-The broadcast reaches the end partitions' pins up to 600.8 ps after the top's
-mean at SS (``u_chan0/bc_freq[14]``), 100.8 ps over the partition's 500 ps, and
-the BIST command 522.3 ps (``u_chan7/bist_cmd[11]``). The partition's own slack on these
-pins, 94.5 to 141.8 ps at 500 ps, takes up the difference, so the interface
-meets setup end to end. Flat timing, which clocks the partitions' own registers
-from the top's extracted tree, meets it as well. Its worst setup path, +4.4 ps,
-lies in the top's phase detector.
+black boxes), since it would otherwise merge equal registers into one.
+``flow/top/place.tcl`` holds each copy over the middle of its four partitions and
+the BIST command's single stage over the middle of the row, so each reaches its
+farthest partition over about 170 um and 450 um of wire. The BIST command's
+registers also stand on the broadcast leaf, clocked ahead of the rest (section Top
+clock tree), so its minimum is 0 ps rather than the broadcast's 30 ps.
 
 Records, edge stream and BIST errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``edge_out``, ``tie_rec`` and ``bist_err`` leave partition registers on the north
-edge and are taken by top registers right above it, so the budget is a short
-wire, a buffer and setup, 150 ps. The record registers (``tie_data``,
-``tie_valid``) are clocked from one leaf over each partition (section Top clock
-tree).
+edge and are taken by top registers above it, clocked from one leaf over each
+partition (section Top clock tree). Those leaves run late against the partition's
+reference, so the top needs the partition's outputs to hold 62 to 73 ps after the
+partition's own edge, and the minimums are negative. ``tie_rec_valid`` feeds the
+top's merged valid, whose register stands at the middle of the row, so the top
+needs most of the period for it.
 
-Core reset
-~~~~~~~~~~
+Resets, ring and scan
+~~~~~~~~~~~~~~~~~~~~~
 
-``rst_core_sync_n`` comes from the last stage of the top's reset tree, one
-register for each partition, so most of the period is left for the fan-out
-inside the partition and the budget is 200 ps.
-
-Ring
-~~~~
-
-A ring hop joins two partitions across a channel, 8.64 um wide, and each side
-of the hop gets half of the 4 ns ``clk_ring`` period. ``ring_in`` sits on the
-west edge and ``ring_out`` on the east edge, both at y = 187.9 to 189.4 um in the
-partition, so a hop is a straight wire. ``rst_ring_sync_n`` takes the same 2 ns.
-
-Scan and test controls
-~~~~~~~~~~~~~~~~~~~~~~
+``rst_core_sync_n`` comes from the last stage of the top's reset tree, one register
+for each partition, right above it. A ring hop joins two partitions across a
+channel 8.64 um wide, ``ring_out`` on the east edge and ``ring_in`` on the west, both
+at y = 187.9 to 189.4 um, and ``rst_ring_sync_n`` comes from the top's ring reset
+tree. These groups have most of a 4 ns period, so their budgets leave 50 ps to the
+top rather than 20. Outside shift each ``scan_out`` shows the last flop of its chain,
+a ``clk_ring`` flop, which runs to the top's west pins.
 
 In shift every pin gets 5 ns of the 10 ns period: the tester's 4 ns at the top's
 west pins and up to 1 ns across the top, whose farthest partition scan pins lie
-about 880 um from the west edge. Outside shift each ``scan_out`` shows the last
-flop of its chain, a ``clk_ring`` flop, and runs to the top's west pins, so it
-takes half a ring period like a ring hop. ``test_mode`` and ``scan_en`` are static
-and have no budget.
+about 880 um from the west edge. ``test_mode`` and ``scan_en`` are static and have
+no budget. Every partition input, clock pins included, is driven by a BUFx2 and every
+output loads 5 fF. ``test_mode`` and ``scan_en`` are held by case analysis (0 in func
+and bist, 1 in shift), ``scan_in`` is held at 0 outside shift, and both resets are
+held inactive in shift.
 
-Clock pins
-~~~~~~~~~~
-
-The partition's constraints model the top's clock driver as a BUFx2 on each
-clock pin. The top drives each clock pin from a BUFx12 right above it, so the
-pin sees a faster edge than the partition was timed with.
-
-Top budgets
------------
-
-The top's port budgets are fixed for the chip. The specification's limits
-(``signoff/groyne_cdr.limits.toml``) hold every one except the 1.6 ns on
-``scan_out`` outside shift, which ``signoff/groyne_cdr.toml`` adds. They count
-from the mean arrival over the top's registers, given in the latency table.
-
-.. list-table:: Top port delays (ps)
-   :header-rows: 1
-   :widths: 34 10 10 10 10 26
-
-   * - Ports
-     - Dir
-     - Clock
-     - Max
-     - Min
-     - Modes
-   * - ``smp_data``, ``smp_valid``
-     - in
-     - clk_core
-     - 400
-     - 0
-     - func, bist
-   * - ``tie_data``, ``tie_valid``
-     - out
-     - clk_core
-     - 445
-     - 0
-     - func, bist
-   * - ``ring_in``, ``ring_in_frame``
-     - in
-     - clk_ring
-     - 1600
-     - 0
-     - func, bist
-   * - ``ring_out``, ``ring_out_frame``, ``bist_done``, ``bist_fail``
-     - out
-     - clk_ring
-     - 1600
-     - 0
-     - func, bist
-   * - ``scan_out``
-     - out
-     - clk_ring
-     - 1600
-     - 0
-     - func, bist
-   * - samples, ``scan_in``, records, ``scan_out``
-     - both
-     - clk_core
-     - 4000
-     - 0
-     - shift
-   * - ring ports, ``bist_done``, ``bist_fail``
-     - both
-     - clk_ring
-     - 4000
-     - 0
-     - shift
-
-``rst_core_n`` and ``rst_ring_n`` are asynchronous. Each is bounded to one
+The top's ``rst_core_n`` and ``rst_ring_n`` are asynchronous. Each is bounded to one
 ``clk_core`` period (888.89 ps, ignoring clock latency) into its two-flop
 synchronizer, with no hold check. In shift the tester drives ``clk_core`` and
-``clk_ring`` from one 100 MHz clock in phase, and the shift constraints time the
-two clocks together.
+``clk_ring`` from one 100 MHz clock in phase, and the shift constraints time the two
+clocks together.
 
 Static IR drop
 --------------
@@ -549,198 +479,53 @@ estimates for that reason.
 Figures
 -------
 
-Slack figures are the worst path of each group in the functional mode, setup at
-SS and hold at FF unless marked. The BIST mode gives the same figures, since
-its constraints are the same. They are taken from sign-off's own list of timed
-endpoints at each level (``build/signoff/LEVEL/timing/MODE/CORNER/sta.tsv``),
-which gives the worst path into every endpoint, grouped by the port or
-partition pin at which that path starts or ends. A port path that is not the
-worst into its endpoint does not appear in that list, so a group whose
-endpoints also take other paths can read better than its own worst path, and
-a group whose every endpoint has a worse path elsewhere has no figure (marked
-"not listed"). Where a group holds a run's worst path, its figure equals the
-sign-off report's.
+The release candidate (p11, t21) does not meet every budget. ``make budgets``
+failed on five groups:
 
-The partition side times the partition alone against its budget. The top side
-times the top with the partition's views, so a top figure at a partition pin
-includes the partition's own path to its pin register and is the end-to-end
-slack of that interface, as far as the views of run p7 are right. None of the
-worst paths in the table passes through an SRAM, whose typical-only views the
-partition widens by a 10% derate.
-
-.. list-table:: Budgets against runs p7 and t20
+.. list-table:: Budget misses in the release candidate (ps, partition frame)
    :header-rows: 1
-   :widths: 26 22 22 30
 
-   * - Budget
-     - Partition, run p7 (setup / hold, ps)
-     - Top, run t20 (setup / hold, ps)
-     - Status
-   * - samples, 400 ps at the top, 430 ps at the partition
-     - +179.5 / +12.9
-     - +46.7 at ``u_chan7`` / +25.8
-     - met end to end
-   * - broadcast, 500 ps
-     - +108.1 / +41.2
-     - +49.5 at ``u_chan0`` / +85.1
-     - met end to end
-   * - BIST command, 500 ps
-     - +94.5 / +47.4
-     - +80.1 at ``u_chan7`` / +27.9
-     - met end to end
-   * - edge stream, 150 ps
-     - +470.1 / +59.5
-     - not listed / +33.1
-     - hold met, setup not listed
-   * - TIE records, 150 ps
-     - +487.4 / +57.9
-     - +10.5 / +30.6
-     - met
-   * - BIST errors, 150 ps
-     - +482.1 / +50.1
-     - +241.2 / +20.5
-     - met
-   * - core reset, 200 ps
-     - +85.0 / +20.7
-     - +119.8 / +78.9
-     - met
-   * - ring reset, 2 ns
-     - +1619.2 / +56.6
-     - +3389.0 / +106.5
-     - met
-   * - ring hop, 2 ns each side
-     - in +1112.5 / +31.8, out +1752.5 / +64.0
-     - +2905.8 / +96.2
-     - met
-   * - top ring ports, 1.6 ns
-     -
-     - in +1374.2 / +26.2, out +1421.6 / +414.8
-     - met
-   * - ``bist_done``, ``bist_fail``, 1.6 ns
-     -
-     - +2238.0 / +50.3
-     - met
-   * - ``tie_data``, ``tie_valid``, 445 ps
-     -
-     - +165.6 / +18.5
-     - met
-   * - ``scan_out`` outside shift, 2 ns and 1.6 ns
-     - +1765.1 / +64.6
-     - +1473.8 / +55.5
-     - met
-   * - resets into their synchronizers, 888.89 ps
-     -
-     - +821.2 / none
-     - met
-   * - the whole level, func
-     - +64.1 / +3.1
-     - +4.4 / +1.1
-     - met
-   * - shift, ``scan_in``, 5 ns and 4 ns
-     - +4759.4 / +10.6
-     - +4844.8 / +35.2 (partition pins +35.2 hold)
-     - met
-   * - shift, ``scan_out``, 5 ns and 4 ns
-     - +4765.1 / +64.6
-     - +4939.2 / +147.5
-     - met
-   * - shift, the whole level
-     - +520.9 / +3.1
-     - +821.2 / +1.1
-     - met
-   * - clock port skew, 5% of the period or 30 ps
-     - 29.2 ps at SS
-     - 33.1 ps at SS against 44.4 ps
-     - met
-   * - clock slew, 60 ps at TT
-     - 18.5 ps
-     - 45.3 ps (``bist_cmd[2]_reg``)
-     - met
-   * - static IR drop, 0.5% and 2.5% (estimate)
-     - VDD 0.454%, VSS 0.451%
-     - VDD 4.11%, VSS 4.21% with each partition's current at one node, and
-       VDD 1.40%, VSS 2.23% with it spread along its pins
-     - met at the partition, missed at the top as sign-off reads it
-   * - flat timing across both levels
-     -
-     - setup +4.4 at SS, hold +1.1 at FF, shift setup +821.2 at SS
-     - met
-
-The partition's budgets count from its own mean clock, and the top's figures
-from the top's. To see what the top delivers against each partition budget,
-``make pin-arrival`` (``flow/top/pin_arrival.tcl``) reads the final top with
-sign-off's parasitics and the partition's views, one corner a session with the
-functional constraints, and gives the latest data arrival at each group of
-partition pins at SS and the earliest at FF, counted from the top's own mean
-register arrival (807.0 ps at SS and 511.1 ps at FF for ``clk_core``, as
-sign-off reads it). Its figures for run t20:
-
-.. list-table:: Data arrival at the partition pins after the top's mean clock, run t20 (ps)
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Pins
-     - Latest at SS
-     - Budget, max
-     - Earliest at FF
-     - Budget, min
-   * - samples
-     - 525.4 (``u_chan1/smp_data[107]``)
-     - 430
-     - 12.4
-     - 0
-   * - broadcast
-     - 600.8 (``u_chan0/bc_freq[14]``)
+   * - Group and end
+     - Worst delivery or need
+     - Budget
+     - Copies that miss
+   * - samples, max at SS
+     - 574.9
+     - 520
+     - ``u_chan0``, 1, 4, 5, 6, 7
+   * - BIST command, max at SS
+     - 622.0
+     - 580
+     - ``u_chan7``
+   * - ``bc_freq``, max at SS
+     - 504.8
      - 500
-     - 6.5
-     - 30
-   * - BIST command
-     - 522.3 (``u_chan7/bist_cmd[11]``)
-     - 500
-     - -48.5
-     - 30
-   * - core reset
-     - 191.9
-     - 200
-     - -16.7
-     - 0
-   * - ring reset (``clk_ring``)
-     - 176.0
-     - 2000
-     - -25.3
-     - 0
-   * - ring hop (``clk_ring``)
-     - 253.2
-     - 2000
-     - 1.2
-     - 0
+     - ``u_chan0``, ``u_chan4``
+   * - ``rst_core_sync_n``, min at FF
+     - 39.5
+     - 40
+     - ``u_chan1``
+   * - ``bist_err``, min at FF
+     - -117.8
+     - -80
+     - ``u_chan4``
 
-Counted this way, the top overruns the partition's maximum on the samples by
-95.4 ps, the broadcast by 100.8 ps and the BIST command by 22.3 ps. On the worst
-sample pin three hold buffers and the input buffer take 125 ps at SS, where the
-budget allows 30 ps, because the top pads the samples for the partition's hold
-at FF. The minimums on the broadcast, the BIST command and both resets are not
-kept either. Every one of these interfaces still meets end to end, in the top's
-timing through the views and in flat timing, because the partition's own slack
-takes up the overrun and its pin registers are clocked later than its budgets
-assume. Until the top delivers these budgets, or they are set to the figures
-above, neither level can sign off its side of these interfaces alone.
+The samples miss end to end as well. Sign-off of t21 reads setup -68.0 ps at SS
+from ``smp_data[1015]`` into ``u_chan7/smp_data[119]`` through the views (452
+endpoints), and flat timing, which has no view in the path, -52.4 ps into
+``u_chan7/blk_data[119]_reg`` (292 endpoints). The top's path is the port and one
+SLVT input buffer. The rest of the samples' delivery is the top's reference
+register, which the tree puts later than the partitions' own: in t20 the top's own
+hold buffers took most of what the budget had assumed, and without them the
+samples still arrive 55 ps after the 520 ps that the budget allowed. The BIST
+command's stage, held over the middle of the row, still reaches ``u_chan7`` 42 ps
+late. The other three misses are under 38 ps. In every other mode and corner flat
+timing meets (hold +5.6 ps at FF inside a partition).
 
 The top's IR figure from sign-off comes from a solver that gives each partition
 one entry node at its centre, on M1 and joined to its M6 pins by a single via
-stack, so the whole partition current enters there. ``scripts/ir_spread.py``
-runs the same solver on run t20 with the current fed along the pins in pieces
-of 4.32 um, and reads 1.40% on VDD and 2.23% on VSS. With the partition's 0.451%
-the spread figure on VSS adds to 2.68%, within the specification's 3%.
-
-Flat timing is ``scripts/flat_timing.py`` on the sign-off netlists and
-parasitics of p7 and t20. It reads each corner's top and partition parasitics
-into one set and checks that every sampled net carries its level's wire before
-it reads any slack (Flat timing: both levels' parasitics in one set a corner),
-so its figures can be judged. It meets every mode. In func and bist the worst
-setup path at SS is the top's phase detector (+4.4 ps, ``loop_freq[22]_reg`` to
-``u_phase_detect.error_sum_q[2][26]_reg``), and the worst hold path at FF is the
-top's own as well (+1.1 ps, ``u_lane_select.group_pos_q[0][92]_reg`` to
-``lane_pos[44]_reg``), the same paths and figures as the top's sign-off. In shift,
-setup at SS is +821.2 ps on ``rst_ring_n`` into its synchronizer and hold is the
-same +1.1 ps at FF.
+stack, so the whole partition current enters there (4.09% on VDD and 4.21% on VSS
+in t21). ``scripts/ir_spread.py`` runs the same solver on t21 with the current fed
+along the pins in pieces of 4.32 um, and reads 1.44% on VDD and 2.30% on VSS. With
+the partition's own share the spread figure on VSS adds to about 2.75%, within the
+specification's 3%.

@@ -44,3 +44,42 @@ Two runs of the fixed tree stage from t20's scan database, side by side at eight
 threads, wrote byte-identical ``cts.odb`` files (and the placement and scan stages
 before them matched t20's). The stages after the tree are checked in the same way
 in the run records that follow.
+
+Two routes of the same inputs
+-----------------------------
+
+In the release candidate run (Release candidate run of d1d55f6) a second checkout
+of the same flow took a copy of the candidate's partition and top databases up to
+the tree stage and built the top from routing to the final database at eight
+threads, beside the candidate run and at the same time. Every database and report
+came out the same (checksums of the first ten characters):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Candidate run t21
+     - Second route
+   * - ``route/route.odb``
+     - 6ac418ce4c
+     - 6ac418ce4c
+   * - ``eco/repaired.odb``
+     - 7b82187b5e
+     - 7b82187b5e
+   * - ``eco/vt.odb``
+     - 2e912a9b7f
+     - 2e912a9b7f
+   * - ``eco/eco.odb``, ``final/final.odb``
+     - 72f5260208
+     - 72f5260208
+   * - ``final/final.def``
+     - 0874e3fc32
+     - 0874e3fc32
+   * - ``final/report.txt``
+     - 0a9c6b7573
+     - 0a9c6b7573
+
+The SPEF files differ only in their ``*DATE`` line. The GDS differs because the
+second checkout streamed the partition's GDS of before its final slew swap. The
+second route's sign-off was not run: with the same final database, netlist and
+parasitics, its figures are the candidate's.

@@ -102,3 +102,12 @@ t20,groyne_cdr,4,route,,-18.5,-139.2,11.0,,0,222452,
 t20,groyne_cdr,4,eco,,-8.1,-13.2,11.0,,218,222452,
 t20,groyne_cdr,4,threshold swaps,,-14.1,-58.9,5.1,,0,222452,
 t20,groyne_cdr,4,final,31341,4.4,0.0,1.1,0.00,0,222452,3932.5
+p8,cdr_channel,4,cts,,-38.9,-256.1,7.3,,,19316,
+p9,cdr_channel,4,final,39802,7.1,0.0,-5.5,,0,19316,5356
+p11,cdr_channel,4,final,40144,0.9,0.0,5.6,,0,19316,5381
+t21a,groyne_cdr,4,cts,,-82.6,-3733.9,9.1,,,222452,
+t21,groyne_cdr,4,cts,,-31.2,-1323.6,8.9,,,222452,
+t21,groyne_cdr,4,global route,,-54.4,-7927.7,-8.7,0.00,,222452,
+t21,groyne_cdr,4,route,,-67.3,-11316.3,-29.3,,0,222452,
+t21,groyne_cdr,4,eco,,-80.4,-11696.2,2.4,,0,222452,
+t21,groyne_cdr,4,final,29638,-68.0,-9620.0,7.0,0.00,0,222452,3762.3

@@ -39,6 +39,55 @@ hold +1.1 ps at FF), the targets, the four-state reset check and the IR spread
 check. `make signoff` exited with status 0 after 2 hours 44 minutes. The top is not
 signed off, so `signoff run --release` was not run.
 
+## Main since release 1.0
+
+Main has moved on from release 1.0, and release 1.1 is not declared, because the
+top of the last full run misses setup. The changes:
+
+- The partition's port budgets are derived from what the routed top delivers at
+  each copy's pins, counted in the partition's own frame, and `make budgets`, one of
+  the project's checks in `make signoff`, compares the two in all eight copies
+  (Port budgets, section Budget table).
+- The partition's views carry its derates in their setup and hold arcs, transition
+  limits on the data inputs and capacitance limits on the outputs, and the top's
+  stages and sign-off read them as written (Port budgets, section Partition views).
+- The top's route repeats. Its two outcomes came from `optimize_mirroring` after the
+  clock tree, which flipped one buffer in one run and not in the other; without it,
+  two routes of the same inputs wrote identical databases from the tree to the final
+  DEF (the run record "Top: two outcomes from the same inputs, traced to mirroring
+  after the clock tree").
+- The ECO's detailed route no longer stops on a pin bar at a gcell line (DRT-1231)
+  and no longer reroutes the strip. A last pass swaps thresholds on the extraction
+  of the routed repairs, and the partition's final stage swaps the drivers of pins
+  over their slew limit.
+- The broadcast copies stand over the halves they feed and the BIST command's stage
+  over the middle of the row, placed by query.
+- Synthesis and streaming are one script for both levels, and the scan stages
+  share their start.
+
+The last full run, of commit d1d55f6 (the run record "Release candidate run of
+d1d55f6"), gave these verdicts:
+
+- **Partition `cdr_channel` (run p11): SIGNOFF PASS**, 28 checks passed, with setup
+  +0.9 ps at SS (`tie_rec_valid`) and hold +5.6 ps at FF.
+- **Top `groyne_cdr` (run t21): SIGNOFF FAIL, not signed off.** 25 checks passed.
+  Slack fails (setup -68.0 ps at SS, hold +7.0 ps at FF), as do clocks (port skew
+  49.1 ps against 44.4 ps), electrical (0.4855 ns on a clone of the broadcast leaf's
+  buffer, 0.3835 ns on two `scan_in` pins of `u_chan1`) and record. IR stays open on
+  its `tool:` row (4.09% and 4.21%; 1.44% and 2.30% with the current spread). Each
+  miss stands in `signoff/pending` with its figure.
+
+The top misses setup on 601 paths from `smp_data` into the partitions, by up to
+68.0 ps at SS. The new sample budget (520/-30 ps) moved the samples' hold padding
+from the top's band under the row into the partition, and through the views, whose
+setup arcs now carry the derates and a 50 ps input transition, the padded partition
+path and the top's input buffer no longer fit the period. Flat timing reads -52.4 ps on the same paths, so the miss is
+real, and the views add about 16 ps to it. `make budgets` fails on the samples
+(574.9 ps against 520 ps), the BIST command at `u_chan7` (622.0 against 580),
+`bc_freq` (504.8 against 500), the core reset's minimum (39.5 against 40) and the
+BIST errors' hold (-117.8 against -80), and passes the other 25 group ends. The samples' split
+between the levels, and the views' transition on those pins, are the next work.
+
 ## Targets and results
 
 Partition figures are from run p7 and the top's from run t20, both from the clean
@@ -70,7 +119,7 @@ Partition figures are from run p7 and the top's from run t20, both from the clea
 The partition holds more cells than planned: the FIR correction alone is about
 2,000 cells a tap, and four taps are the fewest the specification allows.
 
-## Known weaknesses
+## Known weaknesses of release 1.0
 
 - The top's clock tree is balanced on placement estimates, which the extraction moves
   by up to 130 ps branch by branch (the run record "Top: broadcast register copies,
@@ -100,7 +149,7 @@ The partition holds more cells than planned: the FIR correction alone is about
   at setup +5.6 and +4.4 ps and hold +10.1 and +1.1 ps at sign-off, so another `make
   signoff` can move the top's figures by a few ps.
 - The top delivers three of the partition's input budgets late, counted from the
-  top's mean clock (`make pin-arrival`, Port budgets, section Figures). The samples
+  top's mean clock (`make pin-arrival` of release 1.0). The samples
   arrive 95.4 ps, the broadcast 100.8 ps and the BIST command 22.3 ps after the
   partition's maximum at SS, and the broadcast, BIST command and resets earlier than
   the partition's minimum at FF. Every interface still meets end to end, in the top's
