@@ -86,12 +86,12 @@ $(BUILD)/%/pdn/pdn.odb: $(BUILD)/%/pdn/inputs.md5
 	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/floorplan/floorplan.odb $(call settings,$*) \
 	$(call run,$(@D)/pdn.log,flow/pdn.tcl)
 
-$(BUILD)/%/place/global.md5: $(BUILD)/%/pdn/pdn.odb flow/place.tcl flow/pins.tcl flow/load.tcl flow/sdc/%.func.sdc FORCE
+$(BUILD)/%/place/global.md5: $(BUILD)/%/pdn/pdn.odb flow/place.tcl flow/pins.tcl flow/load.tcl flow/sdc/%.impl.sdc flow/sdc/%.func.sdc FORCE
 	$(call stamp,'$(call stage_settings,$*,GLOBAL)')
 
 $(BUILD)/%/place/global.odb: $(BUILD)/%/place/global.md5
 	@echo "global placement: $*"
-	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/pdn/pdn.odb SDC=flow/sdc/$*.func.sdc PLACE_STEP=global \
+	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/pdn/pdn.odb SDC=flow/sdc/$*.impl.sdc PLACE_STEP=global \
 	$(call settings,$*) $(call run,$(@D)/global.log,flow/place.tcl)
 
 # scan chains stitched by location
@@ -104,49 +104,49 @@ $(BUILD)/%/scan/scan.odb: $(BUILD)/%/scan/inputs.md5
 	$(call run,$(@D)/scan.log,flow/scan.tcl)
 	@grep '^scan:' $(@D)/scan.log
 
-$(BUILD)/%/place/detail.md5: $(BUILD)/%/scan/scan.odb flow/place.tcl flow/load.tcl flow/sdc/%.func.sdc FORCE
+$(BUILD)/%/place/detail.md5: $(BUILD)/%/scan/scan.odb flow/place.tcl flow/load.tcl flow/sdc/%.impl.sdc flow/sdc/%.func.sdc FORCE
 	$(call stamp,'$(call stage_settings,$*,DETAIL)')
 
 $(BUILD)/%/place/place.odb: $(BUILD)/%/place/detail.md5
 	@echo "detailed placement: $*"
-	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/scan/scan.odb SDC=flow/sdc/$*.func.sdc PLACE_STEP=detail \
+	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/scan/scan.odb SDC=flow/sdc/$*.impl.sdc PLACE_STEP=detail \
 	$(call settings,$*) $(call run,$(@D)/place.log,flow/place.tcl)
 	@cat $(@D)/report.txt
 
 # clock tree and repair at both corners
-$(BUILD)/%/cts/inputs.md5: $(BUILD)/%/place/place.odb flow/cts.tcl flow/load.tcl flow/sdc/%.func.sdc flow/sdc/%.shift.sdc FORCE
+$(BUILD)/%/cts/inputs.md5: $(BUILD)/%/place/place.odb flow/cts.tcl flow/load.tcl flow/sdc/%.impl.sdc flow/sdc/%.func.sdc flow/sdc/%.shift.sdc FORCE
 	$(call stamp,'$(call stage_settings,$*,CTS)')
 
 $(BUILD)/%/cts/cts.odb: $(BUILD)/%/cts/inputs.md5
 	@echo "clock tree: $*"
-	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/place/place.odb SDC=flow/sdc/$*.func.sdc SHIFT_SDC=flow/sdc/$*.shift.sdc \
+	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/place/place.odb SDC=flow/sdc/$*.impl.sdc SHIFT_SDC=flow/sdc/$*.shift.sdc \
 	$(call settings,$*) $(call run,$(@D)/cts.log,flow/cts.tcl)
 	@cat $(@D)/report.txt
 
 # routing
-$(BUILD)/%/route/inputs.md5: $(BUILD)/%/cts/cts.odb flow/route.tcl flow/load.tcl flow/sdc/%.func.sdc flow/sdc/%.shift.sdc \
+$(BUILD)/%/route/inputs.md5: $(BUILD)/%/cts/cts.odb flow/route.tcl flow/load.tcl flow/sdc/%.impl.sdc flow/sdc/%.func.sdc flow/sdc/%.shift.sdc \
   flow/sdc/%.repair.sdc FORCE
 	$(call stamp,'$(call stage_settings,$*,ROUTE)')
 
 $(BUILD)/%/route/route.odb: $(BUILD)/%/route/inputs.md5
 	@echo "routing: $*"
-	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/cts/cts.odb SDC=flow/sdc/$*.func.sdc SHIFT_SDC=flow/sdc/$*.shift.sdc \
+	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/cts/cts.odb SDC=flow/sdc/$*.impl.sdc SHIFT_SDC=flow/sdc/$*.shift.sdc \
 	REPAIR_SDC=flow/sdc/$*.repair.sdc $(call settings,$*) $(call run,$(@D)/route.log,flow/route.tcl)
 	@cat $(@D)/report.txt
 
 # final database, netlist, parasitics, layout and views for the top
 # Drivers of pins over their slew limit on the extraction take a faster twin first.
 $(BUILD)/%/final/inputs.md5: $(BUILD)/%/route/route.odb flow/top/extract.tcl flow/slew.tcl flow/finish.tcl flow/load.tcl \
-  flow/sdc/%.func.sdc FORCE
+  flow/sdc/%.impl.sdc flow/sdc/%.func.sdc FORCE
 	$(call stamp,'$(call stage_settings,$*,FINAL)')
 
 $(BUILD)/%/final/final.odb: $(BUILD)/%/final/inputs.md5
 	@echo "final: $*"
 	@INPUT_DB=$(BUILD)/$*/route/route.odb SPEF=$(@D)/routed.spef $(call run,$(@D)/extract.log,flow/top/extract.tcl)
-	@OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/route/route.odb SPEF=$(@D)/routed.spef SDC=flow/sdc/$*.func.sdc \
+	@OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/route/route.odb SPEF=$(@D)/routed.spef SDC=flow/sdc/$*.impl.sdc \
 	$(call run,$(@D)/slew.log,flow/slew.tcl)
 	@cat $(@D)/slew.txt
-	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(@D)/swapped.odb SDC=flow/sdc/$*.func.sdc \
+	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(@D)/swapped.odb SDC=flow/sdc/$*.impl.sdc \
 	$(call settings,$*) $(call run,$(@D)/finish.log,flow/finish.tcl)
 	@cat $(@D)/report.txt
 

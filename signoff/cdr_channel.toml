@@ -68,7 +68,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "rst_core_sync_n"
 modes = ["func", "bist"]
-input_ns = [0.04, 0.275]
+input_ns = [0.02, 0.275]
 driver = "BUFx2_ASAP7_75t_R"
 
 # ring-domain inputs: the top's delivery plus 50 ps
@@ -90,12 +90,14 @@ modes = ["func", "bist"]
 output_ns = [0.0, 2.45]
 load_ff = 5
 
-# outputs to the top's registers above the north edge: what the top needs plus 20 ps
-# for setup and 10 ps for hold
+# outputs to the top's registers above the north edge: what the top needs plus 10 ps
+# for hold, and for setup 20 ps (tie_rec_valid 13 ps), or about 50 ps over the need
+# with the top's clock delays ahead of the partitions' pins (edge_out, tie_rec, bist_err;
+# Port budgets, section Budget table)
 [[timing.port]]
 name = "edge_out*"
 modes = ["func", "bist"]
-output_ns = [-0.075, 0.27]
+output_ns = [-0.075, 0.38]
 load_ff = 5
 
 [[timing.port]]
@@ -107,13 +109,13 @@ load_ff = 5
 [[timing.port]]
 name = "tie_rec*"
 modes = ["func", "bist"]
-output_ns = [-0.085, 0.1]
+output_ns = [-0.085, 0.18]
 load_ff = 5
 
 [[timing.port]]
 name = "bist_err*"
 modes = ["func", "bist"]
-output_ns = [-0.08, 0.445]
+output_ns = [-0.08, 0.48]
 load_ff = 5
 
 # scan outputs outside shift: ring-domain flops running to the top's west pins

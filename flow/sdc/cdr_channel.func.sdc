@@ -58,18 +58,18 @@ set_input_delay {*}$core -min 0 [get_ports {bist_cmd[*]}]
 
 # core reset
 set_input_delay {*}$core -max 275 [get_ports rst_core_sync_n]
-set_input_delay {*}$core -min 40 [get_ports rst_core_sync_n]
+set_input_delay {*}$core -min 20 [get_ports rst_core_sync_n]
 
 # edge stream and records
 # A negative minimum asks the partition to hold its outputs that long after its clock,
 # since the top's capture registers above the north edge are clocked late.
-set_output_delay {*}$core -max 270 [get_ports {edge_out[*]}]
+set_output_delay {*}$core -max 380 [get_ports {edge_out[*]}]
 set_output_delay {*}$core -min -75 [get_ports {edge_out[*]}]
-set_output_delay {*}$core -max 100 [get_ports {tie_rec[*]}]
+set_output_delay {*}$core -max 180 [get_ports {tie_rec[*]}]
 set_output_delay {*}$core -min -85 [get_ports {tie_rec[*]}]
 set_output_delay {*}$core -max 690 [get_ports tie_rec_valid]
 set_output_delay {*}$core -min -45 [get_ports tie_rec_valid]
-set_output_delay {*}$core -max 445 [get_ports {bist_err[*]}]
+set_output_delay {*}$core -max 480 [get_ports {bist_err[*]}]
 set_output_delay {*}$core -min -80 [get_ports {bist_err[*]}]
 
 # scan outputs
