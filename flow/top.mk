@@ -50,6 +50,14 @@ TOP_ECO_HOLD_MARGIN := 10
 # extra hold uncertainty on paths into the partitions, which the views read up to 4 ps
 # above flat timing at FF (ps; 16 until the views carried derates)
 TOP_ECO_PARTITION_HOLD := 5
+# clock buffer input slew at SS that gets a buffer halfway along its wire (ps)
+TOP_ECO_CLOCK_INPUT_SLEW := 200
+# setup slack at SS that the partitions' inputs reach by delay ahead of their clock
+# pins (ps)
+TOP_ECO_PARTITION_CLOCK_SETUP := 15
+# the most a port register leaf may lie before the mean register arrival at SS: the
+# specification's 44.4 ps less 14.4 ps for the routing of the ECO (ps)
+TOP_ECO_PORT_SKEW_BAR := 30
 # threshold swap rounds on the extracted layout after the ECO
 TOP_VT_ROUNDS := 4
 TOP_SETTINGS = $(foreach var,$(filter TOP_%,$(1)),$(patsubst TOP_%,%,$(var))='$($(var))')
@@ -197,12 +205,12 @@ $(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.md5
 route-groyne_cdr: $(TOP_BUILD)/route/route.odb
 
 # ECO on the routed layout
-ECO_VARIABLES := TOP_ECO_CLOCK_SLEW TOP_ECO_CLOCK_CLUSTER TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN \
-  TOP_ECO_PARTITION_HOLD TOP_VT_ROUNDS TOP_CTS_BUFFER TOP_MIN_ROUTING_LAYER \
+ECO_VARIABLES := TOP_ECO_CLOCK_SLEW TOP_ECO_CLOCK_CLUSTER TOP_ECO_CLOCK_INPUT_SLEW TOP_ECO_SETUP_MARGIN \
+  TOP_ECO_HOLD_MARGIN TOP_ECO_PARTITION_HOLD TOP_ECO_PARTITION_CLOCK_SETUP TOP_ECO_PORT_SKEW_BAR TOP_VT_ROUNDS TOP_CTS_BUFFER TOP_MIN_ROUTING_LAYER \
   TOP_MAX_ROUTING_LAYER TOP_FILL_CELLS
 
 $(TOP_BUILD)/eco/inputs.md5: $(TOP_BUILD)/route/route.odb $(TOP_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/load.tcl \
-  flow/top/extract.tcl flow/top/eco.tcl flow/top/vt.tcl flow/top/reroute.tcl flow/top/swap.tcl FORCE
+  flow/top/extract.tcl flow/top/eco.tcl flow/top/clock_eco.tcl flow/top/vt.tcl flow/top/reroute.tcl flow/top/swap.tcl FORCE
 	$(call stamp,'$(call TOP_SETTINGS,$(ECO_VARIABLES))')
 
 # extraction, repairs and routing of the changed nets, extraction again, threshold swaps

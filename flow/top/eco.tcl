@@ -77,20 +77,49 @@ remove_fillers
 # halfway along the wire, so that each half of it is short.
 set clock_buffer [[ord::get_db] findMaster $::env(CTS_BUFFER)]
 set clock_fixes 0
+set clock_kept {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
   set far {}
+  set far_buffers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isClocked] && [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
       slew_max] > $::env(ECO_CLOCK_SLEW)} {
       lappend far $iterm
+    } elseif {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] &&
+      [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > $::env(ECO_CLOCK_INPUT_SLEW)} {
+      lappend far_buffers $iterm
     }
   }
-  if {$driver eq "" || ![llength $far]} continue
+  if {$driver eq "" || ![llength $far] && ![llength $far_buffers]} continue
   lassign [$driver getAvgXY] found driver_x driver_y
+  # A clock buffer's input far from its driver gets a buffer halfway along the wire.
+  # The tree builder clones a leaf buffer whose registers lie in two places, and leaves
+  # the clone's input on the trunk: in t21 the clone of the broadcast leaf over the BIST
+  # command registers stood 280 um from its trunk buffer and read 485 ps of slew at SS.
+  # The shorter wires make its registers about 185 ps earlier, so the buffer's output
+  # keeps its arrival by delay stages after the edit (clock_keep_arrival below).
+  foreach iterm $far_buffers {
+    set output_pin [sta::find_pin [[$iterm getInst] getName]/Y]
+    lappend clock_kept [list [$iterm getInst] [get_property $output_pin arrival_max_rise]]
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    set name eco_clock[incr clock_fixes]
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    $buffer setLocation [expr {round(($driver_x + $sink_x) / 2.0)}] [expr {round(($driver_y + $sink_y) / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    puts $report [format "clock: %s, the input of %s over %s ps at SS behind %s, %.1f um from its driver" [$net getName] \
+      [[$iterm getInst] getName] $::env(ECO_CLOCK_INPUT_SLEW) $name [expr {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / $dbu}]]
+  }
+  if {![llength $far]} continue
   # Far pins within ECO_CLOCK_CLUSTER um of each other share a buffer, two thirds of
   # the way from the leaf to their centre: in t11 one buffer halfway to the centre of
   # five pins still left 75 um of wire to the farthest and 64 ps at TT.
@@ -160,7 +189,21 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
 repair_design -slew_margin 10 -cap_margin 10
+# The scan inputs are constant in the functional mode, which hid a 204 um wire into
+# u_chan1/scan_in[2] from the repair (0.38 ns at SS in t21): the shift constraints time
+# them.
+shift_constraints
+repair_design -slew_margin 10 -cap_margin 10
+functional_constraints
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# Partition clock pins and port-register leaves, after the setup repair has sized the
+# sample paths' input buffers (it took 11 to 36 ps off their misses in t21) and before
+# the hold repair, which then pads what the later clocks ask of it.
+source flow/top/clock_eco.tcl
+clock_eco_timing
+clock_keep_arrival $clock_kept $report
+partition_clock_pins $report
+port_leaves $report
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 slack_line repaired
 shift_constraints
