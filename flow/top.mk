@@ -47,6 +47,8 @@ TOP_ECO_CLOCK_SLEW := 70
 TOP_ECO_CLOCK_CLUSTER := 20
 TOP_ECO_SETUP_MARGIN := 5
 TOP_ECO_HOLD_MARGIN := 10
+# hold margin of the ECO and threshold stages on the partitions' sample pins (ps)
+TOP_ECO_SAMPLE_HOLD_MARGIN := 0
 # extra hold uncertainty on paths into the partitions, which the views read up to 4 ps
 # above flat timing at FF (ps; 16 until the views carried derates)
 TOP_ECO_PARTITION_HOLD := 5
@@ -206,11 +208,11 @@ route-groyne_cdr: $(TOP_BUILD)/route/route.odb
 
 # ECO on the routed layout
 ECO_VARIABLES := TOP_ECO_CLOCK_SLEW TOP_ECO_CLOCK_CLUSTER TOP_ECO_CLOCK_INPUT_SLEW TOP_ECO_SETUP_MARGIN \
-  TOP_ECO_HOLD_MARGIN TOP_ECO_PARTITION_HOLD TOP_ECO_PARTITION_CLOCK_SETUP TOP_ECO_PORT_SKEW_BAR TOP_VT_ROUNDS TOP_CTS_BUFFER TOP_MIN_ROUTING_LAYER \
+  TOP_ECO_HOLD_MARGIN TOP_ECO_SAMPLE_HOLD_MARGIN TOP_ECO_PARTITION_HOLD TOP_ECO_PARTITION_CLOCK_SETUP TOP_ECO_PORT_SKEW_BAR TOP_VT_ROUNDS TOP_CTS_BUFFER TOP_MIN_ROUTING_LAYER \
   TOP_MAX_ROUTING_LAYER TOP_FILL_CELLS
 
 $(TOP_BUILD)/eco/inputs.md5: $(TOP_BUILD)/route/route.odb $(TOP_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/load.tcl \
-  flow/top/extract.tcl flow/top/eco.tcl flow/top/clock_eco.tcl flow/top/vt.tcl flow/top/reroute.tcl flow/top/swap.tcl FORCE
+  flow/top/extract.tcl flow/top/eco.tcl flow/top/clock_eco.tcl flow/top/hold.tcl flow/top/vt.tcl flow/top/reroute.tcl flow/top/swap.tcl FORCE
 	$(call stamp,'$(call TOP_SETTINGS,$(ECO_VARIABLES))')
 
 # extraction, repairs and routing of the changed nets, extraction again, threshold swaps

@@ -79,7 +79,8 @@ proc clock_keep_arrival {kept report} {
 # SS, the east half earliest, and the samples missed setup into them by up to 68 ps,
 # where the estimates of the tree stage had the pins 66 ps apart. Each partition's
 # clock pin gets stages until its inputs reach ECO_PARTITION_CLOCK_SETUP ps of setup
-# slack, while hold into its sample pins keeps ECO_HOLD_MARGIN at FF and setup out of
+# slack, while hold into its sample pins keeps ECO_SAMPLE_HOLD_MARGIN at FF (the
+# samples' own repair margin, flow/top/hold.tcl) and setup out of
 # it keeps the same target at SS: a later partition clock takes from both. The hold
 # repair pads the other inputs in the strip; the samples' only room is the 4.32 um band
 # under the row, and their window (setup at SS plus hold at FF) was 10 to 30 ps in
@@ -88,7 +89,7 @@ proc clock_keep_arrival {kept report} {
 # stage where that raises the lesser margin.
 proc partition_clock_pins {report} {
   set target $::env(ECO_PARTITION_CLOCK_SETUP)
-  set hold_target $::env(ECO_HOLD_MARGIN)
+  set hold_target $::env(ECO_SAMPLE_HOLD_MARGIN)
   set step_slow 16.0
   set step_fast 10.0
   set added [dict create]

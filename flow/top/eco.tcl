@@ -200,14 +200,15 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 # sample paths' input buffers (it took 11 to 36 ps off their misses in t21) and before
 # the hold repair, which then pads what the later clocks ask of it.
 source flow/top/clock_eco.tcl
+source flow/top/hold.tcl
 clock_eco_timing
 clock_keep_arrival $clock_kept $report
 partition_clock_pins $report
 port_leaves $report
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
 slack_line repaired
 shift_constraints
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
 slack_line "repaired, shift"
 functional_constraints
 

@@ -211,10 +211,11 @@ slack_line "slew"
 # the extracted wires, in the functional mode and in shift, with hold_margin ps to spare
 # for the estimates of the nets that it rebuilds.
 set hold_margin 5
-repair_timing -hold -hold_margin $hold_margin
+source flow/top/hold.tcl
+repair_hold $hold_margin
 slack_line "hold"
 shift_constraints
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 slack_line "hold, shift"
 set hold_new [expr {-$slew_new}]
 foreach inst [$block getInsts] {
