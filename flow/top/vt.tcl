@@ -160,6 +160,68 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_key $inst]
 }
 
+# sample pads out again
+# The repairs pad the samples' hold in steps of a whole buffer (BUFx2, about 9 ps at FF
+# and 15 ps at SS) on estimated wires, and on the extraction of trial t23 the samples
+# into u_chan1 missed setup by up to 12.7 ps at SS behind three hold buffers while
+# their hold at FF had 24 ps over its margin. A sample pin that misses
+# ECO_SETUP_MARGIN at SS loses the hold buffers of its single-fanout chain back to
+# the port, nearest first, while its hold, less each buffer's delay at FF and 2 ps for
+# the merged wire's estimate, keeps ECO_SAMPLE_HOLD_MARGIN. Each buffer's input net
+# takes its loads, and the routing below rebuilds that net. On t23's repaired layout
+# this took out 130 buffers, and setup went from -12.7 to +5.1 ps before routing.
+set unpadded 0
+foreach pin [get_pins u_chan*/smp_*] {
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  if {![string is double -strict $setup] || $setup >= $::env(ECO_SETUP_MARGIN)} continue
+  # the buffers of the pin's single-fanout chain back to the port, nearest first
+  set chain {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] ||
+        ![[$driver getMaster] isCore] || [$driver findITerm A] eq "NULL"} break
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+  }
+  foreach driver $chain {
+    if {![string match hold* [$driver getName]]} continue
+    set input [sta::find_pin [$driver getName]/A]
+    set output [sta::find_pin [$driver getName]/Y]
+    set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    if {$hold - $delay - 2.0 < $::env(ECO_SAMPLE_HOLD_MARGIN)} break
+    set net [[$driver findITerm Y] getNet]
+    set upstream [[$driver findITerm A] getNet]
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $driver} {
+        $load disconnect
+        $load connect $upstream
+      }
+    }
+    [$driver findITerm A] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set hold [expr {$hold - $delay}]
+    incr unpadded
+  }
+}
+puts $report "samples: $unpadded hold buffers taken out"
+flush $report
+if {$unpadded} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+  }
+  slack_line "samples"
+}
+
 # slew on the extracted wires
 # The ECO stage repairs slew on the nets that it rebuilds from placement estimates, and
 # the extraction after routing then read up to 0.375 ns at SS on three pins against the
@@ -259,7 +321,7 @@ if {![llength $targets]} {
 }
 
 # legalisation and routing of the new and resized cells
-if {$slew_new || $slew_resized || $hold_new || [llength $targets]} {
+if {$slew_new || $slew_resized || $hold_new || $unpadded || [llength $targets]} {
   remove_fillers
   set delay_master [[ord::get_db] findMaster $skew_cell]
   set index 0
@@ -313,7 +375,8 @@ if {$slew_new || $slew_resized || $hold_new || [llength $targets]} {
     }
     incr changed
   }
-  puts $report "route: $slew_new slew cells, $slew_resized resized, $hold_new hold cells, $index delay cells;\
+  puts $report "route: $slew_new slew cells, $slew_resized resized, $hold_new hold cells, $index delay cells,\
+    $unpadded hold buffers out;\
     [llength $changed_insts]\
     cells placed and $changed nets routed again"
   flush $report
