@@ -192,10 +192,10 @@ $(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/cts/inputs.md5
 cts-groyne_cdr: $(TOP_BUILD)/cts/cts.odb
 
 # routing, antennas and fill
-ROUTE_VARIABLES := TOP_ROUTE_HOLD_MARGIN TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_ROUTING_ADJUSTMENT TOP_FILL_CELLS
+ROUTE_VARIABLES := TOP_ROUTE_HOLD_MARGIN TOP_ECO_SAMPLE_HOLD_MARGIN TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_ROUTING_ADJUSTMENT TOP_FILL_CELLS
 
 $(TOP_BUILD)/route/inputs.md5: $(TOP_BUILD)/cts/cts.odb $(TOP_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/load.tcl \
-  flow/top/route.tcl FORCE
+  flow/top/route.tcl flow/top/hold.tcl FORCE
 	$(call stamp,'$(call TOP_SETTINGS,$(ROUTE_VARIABLES))')
 
 $(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.md5

@@ -111,3 +111,7 @@ t21,groyne_cdr,4,global route,,-54.4,-7927.7,-8.7,0.00,,222452,
 t21,groyne_cdr,4,route,,-67.3,-11316.3,-29.3,,0,222452,
 t21,groyne_cdr,4,eco,,-80.4,-11696.2,2.4,,0,222452,
 t21,groyne_cdr,4,final,29638,-68.0,-9620.0,7.0,0.00,0,222452,3762.3
+p12,cdr_channel,4,final,40164,-6.8,-6.8,-1.5,,0,19316,5381
+p13,cdr_channel,4,final,40144,0.9,0.0,5.6,,0,19316,5381
+t22,groyne_cdr,4,eco,,-27.2,-923.2,5.0,,0,222452,
+t23,groyne_cdr,4,eco,,-12.7,-164.9,2.1,,0,222452,

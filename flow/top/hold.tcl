@@ -1,5 +1,5 @@
-# Hold repair of the top's ECO and threshold stages, with a margin of its own on the
-# partitions' sample pins
+# Hold repair of the top's route, ECO and threshold stages, with a margin of its own
+# on the partitions' sample pins
 # The samples run from the south pins through one input buffer into the partitions,
 # and their window at the top, setup at SS plus hold at FF, was 1 to 30 ps wide
 # across the copies in the t21 trial: the derates act on the reference register's

@@ -35,9 +35,13 @@ slack_line "global route"
 # 65535); the repaired placement is routed again from the start instead.
 # The global-route estimate read the long strip-wide nets well under their extracted
 # slew (a reset fan-out at 0.95 ns against 0.32), so repair aims a third under the limits.
+# The samples' hold is padded to ECO_SAMPLE_HOLD_MARGIN only (flow/top/hold.tcl): their
+# pads stand in the 4.32 um band under the row, which overflowed at u_chan1 in run t24
+# with the 30 ps margin, and the ECO pads what the extraction still asks for.
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+source flow/top/hold.tcl
+repair_hold $::env(ROUTE_HOLD_MARGIN)
 
 # hold in scan shift
 # The tree stage repaired shift hold on placement estimates, and sign-off still found
@@ -48,7 +52,7 @@ unset_case_analysis [get_ports {scan_in[*]}]
 unset_path_exceptions -from [get_clocks clk_core] -to [get_clocks clk_ring]
 unset_path_exceptions -from [get_clocks clk_ring] -to [get_clocks clk_core]
 read_sdc $::env(SHIFT_SDC)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_hold $::env(ROUTE_HOLD_MARGIN)
 slack_line "global route, shift repaired"
 read_sdc $::env(SDC)
 unset_output_delay -clock clk_core [get_ports {scan_out[*]}]
