@@ -135,9 +135,12 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 read_sdc $::env(SDC)
 
 # legalisation
+# No optimize_mirroring here: with the same inputs at eight threads it gave 212,689.4 um
+# of wire in three runs and 212,689.2 um in one taken under load (the release
+# candidate's partition and run p14), and the one cell's orientation changed every
+# later stage.
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement
 estimate_parasitics -placement
 

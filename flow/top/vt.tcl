@@ -165,8 +165,9 @@ foreach inst [$block getInsts] {
 # and 15 ps at SS) on estimated wires, and on the extraction of trial t23 the samples
 # into u_chan1 missed setup by up to 12.7 ps at SS behind three hold buffers while
 # their hold at FF had 24 ps over its margin. A sample pin that misses
-# ECO_SETUP_MARGIN at SS loses the hold buffers of its single-fanout chain back to
-# the port, nearest first, while its hold, less each buffer's delay at FF and 2 ps for
+# ECO_SETUP_MARGIN at SS loses the buffers of its single-fanout chain back to the
+# port (hold buffers and the input buffer), nearest first, except the one that the
+# port drives, while its hold, less each buffer's delay at FF and 2 ps for
 # the merged wire's estimate, keeps ECO_SAMPLE_HOLD_MARGIN. Each buffer's input net
 # takes its loads, and the routing below rebuilds that net. On t23's repaired layout
 # this took out 130 buffers, and setup went from -12.7 to +5.1 ps before routing.
@@ -192,7 +193,8 @@ foreach pin [get_pins u_chan*/smp_*] {
     set iterm [$driver findITerm A]
   }
   foreach driver $chain {
-    if {![string match hold* [$driver getName]]} continue
+    # The buffer next to the port stays: sign-off wants one between a port and logic.
+    if {[llength [[[$driver findITerm A] getNet] getBTerms]]} continue
     set input [sta::find_pin [$driver getName]/A]
     set output [sta::find_pin [$driver getName]/Y]
     set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
