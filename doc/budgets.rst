@@ -84,6 +84,44 @@ third-level node it arrives at 725 ps, and a chain can delay a leaf but not
 advance it. The flow does not report how many chain stages each leaf and
 partition pin received.
 
+Clock edits on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage balances on placement estimates. On the routed trunk of t21 the
+partitions' clock pins arrived 496 to 620 ps late at SS, 125 ps apart with the
+east half earliest, where the tree stage had estimated them 66 ps apart, and the
+partitions' registers stood up to 140 ps before the top's reference register. The
+samples run from the top's south pins straight into the partitions, 400 ps (the
+specification's input delay) after that register, so they missed setup into the
+earliest copies by up to 68 ps. The ECO (``flow/top/eco.tcl`` with
+``flow/top/clock_eco.tcl``) therefore edits the clock on the extracted layout,
+after its setup repair and before its hold repair:
+
+* Each partition's clock pin gets BUFx2 stages ahead of its trunk buffer until its
+  inputs reach ``TOP_ECO_PARTITION_CLOCK_SETUP`` (15 ps) of setup slack at SS,
+  while hold into its sample pins keeps ``TOP_ECO_HOLD_MARGIN`` (10 ps) at FF and
+  setup out of it keeps 15 ps. A stage gives about 16 ps at SS and 10 ps at FF. The
+  samples' window, setup at SS plus hold at FF, is 10 to 30 ps wide at the top,
+  because the derates act on two long clock paths, the reference register's and the
+  pin's. Where both margins can't be met, a stage is added only while it raises the
+  lesser of the two, hold counted at 1.6 times its FF figure (what a hold buffer
+  costs at SS).
+* Each record leaf (``clk_core_portN``) whose earliest register lies more than
+  ``TOP_ECO_PORT_SKEW_BAR`` (30 ps) before the mean register arrival at SS gets
+  stages ahead of it, while its latest register stays within the same bar after the
+  mean. Sign-off's limit is 44.4 ps, and t21 had one leaf's 64 registers 49.1 ps early.
+* A clock buffer whose input slew exceeds ``TOP_ECO_CLOCK_INPUT_SLEW`` (200 ps) at SS
+  gets a buffer halfway along its input wire, and then stages ahead of its input until
+  its output is back within 8 ps of its arrival before the cut. The tree builder
+  clones a leaf buffer whose registers lie in two places (``cloneClockGaters`` in
+  OpenROAD's tree builder; no option turns it off), and leaves the clone's input on
+  the trunk: in t21 the clone of the broadcast leaf that clocks the BIST command
+  stage stood 291 um from its trunk buffer and read 485 ps at SS. Without the stages
+  the shorter wire made those registers 173 ps earlier, and the BIST command's scan
+  links into the self-test's error registers missed hold by 115 ps.
+
+The ECO's report lists every stage it added and the slacks before and after.
+
 Partition views
 ~~~~~~~~~~~~~~~
 
@@ -203,7 +241,14 @@ Budget table
 The partition's constraints (``flow/sdc/cdr_channel.func.sdc`` and ``.bist.sdc``,
 which differ only in their comments) set the partition's budgets, and
 ``signoff/cdr_channel.toml`` holds the same figures as ``[[timing.port]]`` entries,
-to which sign-off holds the constraints. The top's own port budgets are the
+to which sign-off holds the constraints. The flow's stages read
+``flow/sdc/cdr_channel.impl.sdc``, the functional constraints with four budgets at
+the tighter figures of run p11 (``rst_core_sync_n`` minimum 40, ``edge_out`` 270,
+``tie_rec`` 100 and ``bist_err`` 445 ps). The layout of p11 was closed against
+those, and a run against the looser figures (trial p12) placed differently from
+its first stage on and ended at -6.8 ps of setup at SS in its own final report. A
+layout that meets the tighter figures meets the looser ones, so sign-off holds the
+partition to the budgets and the implementation keeps the margin. The top's own port budgets are the
 specification's (``signoff/groyne_cdr.limits.toml``), except the 1.6 ns on
 ``scan_out`` outside shift, which ``signoff/groyne_cdr.toml`` adds.
 
@@ -219,6 +264,13 @@ the top's sign-off slack instead. The check failed on five groups in the release
 candidate (section Figures). Both are
 from the release run, setup at SS and hold at FF in the functional mode, and the
 bist mode gives the same figures.
+
+The four budgets changed since (``rst_core_sync_n``, ``edge_out``, ``tie_rec``,
+``bist_err``) show t21's delivery against the new figure, which t21 was not built
+with, and the partition's slack from run p13, its layout identical to p11's, signed
+off against them. The ECO's clock delays move these figures; no full run has yet
+measured them (run records "Top ECO: clock edits on the extracted layout" and "Top
+trial t25 and partition trial p15").
 
 .. list-table:: Budgets and both levels against them (ps; release run p11 and t21)
    :header-rows: 1
@@ -250,10 +302,10 @@ bist mode gives the same figures.
      - +14.2 / +10.6
    * - ``rst_core_sync_n``
      - in, clk_core
-     - 275 / 40
-     - t20's 254 / 64 with 20 ps
-     - +1.8 / -0.5 (``u_chan1``)
-     - +15.2 / +48.2
+     - 275 / 20
+     - t20's 254 / 64 with 20 ps; the minimum from t21's 39.5 at ``u_chan1`` less room for the ECO's clock delays (section Clock edits on the routed top)
+     - +1.8 / +19.5
+     - +15.2 / +28.2 (p13)
    * - ``rst_ring_sync_n``
      - in, clk_ring
      - 200 / 35
@@ -268,16 +320,16 @@ bist mode gives the same figures.
      - +2786.4 / +97.4
    * - ``edge_out``
      - out, clk_core
-     - 270 / -75
-     - t20's need 249 / -62 with 20 and 10 ps
-     - +39.6 / +8.6
-     - +307.0 / +16.2
+     - 380 / -75
+     - t21's need 230 at ``u_chan7`` and the 96 ps of clock delay ahead of that copy's pin, with about 50 ps; minimum t20's -62 with 10 ps
+     - +149.6 / +8.6
+     - +197.0 (p13) / +16.2
    * - ``tie_rec``
      - out, clk_core
-     - 100 / -85
-     - t20's need 78 / -73 with 20 and 10 ps
-     - +15.0 / +9.1
-     - +413.7 / +25.0
+     - 180 / -85
+     - t21's need 85 at ``u_chan1`` and up to 96 ps of clock delay ahead of a copy's pin, minimum t20's -73 with 10 ps
+     - +95.0 / +9.1
+     - +333.7 (p13) / +25.0
    * - ``tie_rec_valid``
      - out, clk_core
      - 690 / -45
@@ -286,10 +338,10 @@ bist mode gives the same figures.
      - +0.9 / +26.4
    * - ``bist_err``
      - out, clk_core
-     - 445 / -80
-     - t20's need 423 / -69 with 20 and 10 ps
-     - +110.7 / -37.8 (``u_chan4``)
-     - +137.8 / +19.5
+     - 480 / -80
+     - t21's need 334 at ``u_chan7`` and the 96 ps of clock delay, with about 50 ps; minimum t20's -69 with 10 ps
+     - +145.7 / -37.8 (``u_chan4``)
+     - +102.8 (p13) / +19.5
    * - ``ring_out``, ``ring_out_frame``
      - out, clk_ring
      - 2450 / 0

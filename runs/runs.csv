@@ -115,3 +115,6 @@ p12,cdr_channel,4,final,40164,-6.8,-6.8,-1.5,,0,19316,5381
 p13,cdr_channel,4,final,40144,0.9,0.0,5.6,,0,19316,5381
 t22,groyne_cdr,4,eco,,-27.2,-923.2,5.0,,0,222452,
 t23,groyne_cdr,4,eco,,-12.7,-164.9,2.1,,0,222452,
+p14,cdr_channel,4,final,40143,-1.1,-1.1,5.0,,0,19316,5381
+p15,cdr_channel,4,final,40127,12.7,0.0,7.7,,0,19316,5380
+t25,groyne_cdr,4,final,,5.2,0.0,5.0,,0,222452,3767.3

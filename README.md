@@ -41,21 +41,33 @@ signed off, so `signoff run --release` was not run.
 
 ## Main since release 1.0
 
-Main has moved on from release 1.0, and release 1.1 is not declared, because the
-top of the last full run misses setup. The changes:
+Main has moved on from release 1.0, and release 1.1 is not declared: no full run of
+main has signed off the top since. The changes:
 
 - The partition's port budgets are derived from what the routed top delivers at
   each copy's pins, counted in the partition's own frame, and `make budgets`, one of
   the project's checks in `make signoff`, compares the two in all eight copies
-  (Port budgets, section Budget table).
+  (Port budgets, section Budget table). Four of them were loosened for the top's
+  clock delays (`edge_out` 380 ps, `tie_rec` 180 ps, `bist_err` 480 ps, the core
+  reset's minimum 20 ps). The partition's stages are built against the former,
+  tighter figures (`flow/sdc/cdr_channel.impl.sdc`), and sign-off holds it to the
+  budgets.
 - The partition's views carry its derates in their setup and hold arcs, transition
   limits on the data inputs and capacitance limits on the outputs, and the top's
   stages and sign-off read them as written (Port budgets, section Partition views).
-- The top's route repeats. Its two outcomes came from `optimize_mirroring` after the
-  clock tree, which flipped one buffer in one run and not in the other; without it,
-  two routes of the same inputs wrote identical databases from the tree to the final
-  DEF (the run record "Top: two outcomes from the same inputs, traced to mirroring
-  after the clock tree").
+- The top's ECO edits the clock on the extracted layout: delay stages ahead of the
+  partitions' clock pins, so that the samples reach them in time, ahead of early
+  record leaves, for the port skew, and a buffer on the long input wire of a clock
+  buffer that the tree builder cloned, with stages that keep its arrival (Port
+  budgets, section Clock edits on the routed top). The route, ECO and threshold
+  stages pad the samples' hold to a margin of their own, and the threshold stage
+  takes sample buffers out again where the extraction reads a setup miss and their
+  hold keeps its margin without them.
+- `optimize_mirroring` is gone from both levels' tree stages. It gave two results
+  from the same inputs at the top (the run record "Top: two outcomes from the same
+  inputs, traced to mirroring after the clock tree") and in the partition (the run
+  record "Full run of bb0ef20: two outcomes of the partition's tree stage, and the
+  top's route"). Both levels' placement stages still call it.
 - The ECO's detailed route no longer stops on a pin bar at a gcell line (DRT-1231)
   and no longer reroutes the strip. A last pass swaps thresholds on the extraction
   of the routed repairs, and the partition's final stage swaps the drivers of pins
@@ -65,28 +77,32 @@ top of the last full run misses setup. The changes:
 - Synthesis and streaming are one script for both levels, and the scan stages
   share their start.
 
-The last full run, of commit d1d55f6 (the run record "Release candidate run of
-d1d55f6"), gave these verdicts:
+Where main stands (run records "Full run of bb0ef20: two outcomes of the
+partition's tree stage, and the top's route" and "Top trial t25 and partition trial
+p15"):
 
-- **Partition `cdr_channel` (run p11): SIGNOFF PASS**, 28 checks passed, with setup
-  +0.9 ps at SS (`tie_rec_valid`) and hold +5.6 ps at FF.
-- **Top `groyne_cdr` (run t21): SIGNOFF FAIL, not signed off.** 25 checks passed.
-  Slack fails (setup -68.0 ps at SS, hold +7.0 ps at FF), as do clocks (port skew
-  49.1 ps against 44.4 ps), electrical (0.4855 ns on a clone of the broadcast leaf's
-  buffer, 0.3835 ns on two `scan_in` pins of `u_chan1`) and record. IR stays open on
-  its `tool:` row (4.09% and 4.21%; 1.44% and 2.30% with the current spread). Each
-  miss stands in `signoff/pending` with its figure.
+- The last full run, of bb0ef20, did not finish. Its partition (p14) missed setup
+  by 2.5 ps on `tie_rec_valid` after one mirroring difference in the tree stage
+  (SIGNOFF FAIL, 28 checks passed), and the top (t24) stopped at global route on
+  congestion among the sample nets' hold buffers under `u_chan1`. Both causes were
+  then changed: the tree stage without mirroring, and the route stage's sample
+  margin, which routed that run's tree database without overflow.
+- **Partition trial p15** (the tree stage without mirroring, from p11's placement):
+  **SIGNOFF PASS**, 29 checks passed, setup +12.9 ps at SS, hold +7.7 ps at FF,
+  40,127 cells, 70.79 mW. Its layout differs from p11's, and the top has not been
+  run against it.
+- **Top trial t25** (t21's route with p11's views, through the new ECO, threshold
+  and final stages): **SIGNOFF FAIL**, 27 checks passed. Slack passed in every mode
+  and corner (setup +5.17 ps at SS, hold +2.0 ps at FF), and clocks passed, port
+  skew included. Electrical failed on `port_buffers`, 46 sample ports without the
+  buffer that the unpadding had taken out, and record on cell area (3767.3 against
+  3932.5 um2); IR stays open on its `tool:` row (4.093% and 4.212%; signoff 1.6d,
+  retried). The corrected unpadding keeps that buffer; on t23's layout it left
+  -9.6 ps at SS on `u_chan1`'s samples before routing and was not signed off.
 
-The top misses setup on 601 paths from `smp_data` into the partitions, by up to
-68.0 ps at SS. The new sample budget (520/-30 ps) moved the samples' hold padding
-from the top's band under the row into the partition, and through the views, whose
-setup arcs now carry the derates and a 50 ps input transition, the padded partition
-path and the top's input buffer no longer fit the period. Flat timing reads -52.4 ps on the same paths, so the miss is
-real, and the views add about 16 ps to it. `make budgets` fails on the samples
-(574.9 ps against 520 ps), the BIST command at `u_chan7` (622.0 against 580),
-`bc_freq` (504.8 against 500), the core reset's minimum (39.5 against 40) and the
-BIST errors' hold (-117.8 against -80), and passes the other 25 group ends. The samples' split
-between the levels, and the views' transition on those pins, are the next work.
+Each open item stands in `signoff/pending` with its figure. Next: a full run of
+main, the samples into `u_chan1` (whose window, setup at SS plus hold at FF, is the
+narrowest of the eight copies), the record, and then the release run.
 
 ## Targets and results
 
