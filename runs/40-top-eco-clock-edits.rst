@@ -71,4 +71,4 @@ The sample unpadding of ``vt.tcl`` was then run alone on t23's repaired layout: 
 took 130 hold buffers out, setup at SS went from -12.7 ps to +5.1 ps (total from
 -165.3 ps to 0.0) before its routing, the stage's hold repair added the same 210
 cells as without it and none on those pins, and its route ended with no violation.
-The full run of this change is the run record "Full run of bb0ef20".
+The full run of this change and its trial are the run records "Full run of bb0ef20: two outcomes of the partition's tree stage, and the top's route" and "Top trial t25 and partition trial p15".

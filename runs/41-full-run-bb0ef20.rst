@@ -13,7 +13,7 @@ Partition p14: SIGNOFF FAIL
 Its synthesis, floorplan, grid, placement and scan databases were identical to p13's
 and p11's. The tree stage was not: ``optimize_mirroring`` after its legalisation
 mirrored the same 11,404 cells but ended at 212,689.2 um of wire, where p11 and p13
-(and p12's own inputs aside) ended at 212,689.4 um. From there every database
+ended at 212,689.4 um. From there every database
 differed. Sign-off failed slack on one endpoint, the output ``tie_rec_valid`` at
 -2.5 ps at SS (func and bist), where p11 had +0.9 ps; hold +5.0 ps at FF, 40,143
 cells, 70.80 mW. The other 28 checks passed.
