@@ -40,6 +40,9 @@ GROUPS = {
 }
 PORT_GROUP = {port: group for group, (_, _, ports) in GROUPS.items() for port in ports}
 MODES = ["func", "bist"]
+# A configuration entry named like "bist_cmd?13?" gives that bit a budget of its own, and
+# the bit then forms a group of its own, listed after the bus's.
+BIT_ENTRY = re.compile(r"^(\w+)\?(\d+)\?$")
 
 
 class CheckError(Exception):
@@ -58,6 +61,40 @@ def number(text, where):
 
 def base_name(pin):
     return re.sub(r"\[\d+\]$", "", pin.split("/")[-1])
+
+
+def group_of(pin):
+    """The group of a partition pin or port: its bit's own group, else its bus's."""
+    port = pin.split("/")[-1]
+    return PORT_GROUP.get(port) or PORT_GROUP.get(base_name(port))
+
+
+def add_bit_groups(path):
+    if not path.is_file():
+        raise CheckError(f"no {path}")
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    bits = {}
+    for entry in config.get("timing", {}).get("port", []):
+        match = BIT_ENTRY.match(entry.get("name", ""))
+        if not match:
+            continue
+        base, bit = match.groups()
+        if base not in PORT_GROUP or GROUPS[PORT_GROUP[base]][2] != [base]:
+            raise CheckError(f"{path}: {entry['name']} names a bit of no bus group")
+        bits.setdefault(base, set()).add(int(bit))
+    if not bits:
+        return
+    groups = {}
+    for group, (direction, clock, ports) in GROUPS.items():
+        groups[group] = (direction, clock, ports)
+        for bit in sorted(bits.get(ports[0], ()) if ports == [group] else ()):
+            name = f"{group}[{bit}]"
+            groups[name] = (direction, clock, [name])
+    GROUPS.clear()
+    GROUPS.update(groups)
+    PORT_GROUP.clear()
+    PORT_GROUP.update({port: group for group, (_, _, ports) in GROUPS.items() for port in ports})
 
 
 # budgets from the sign-off configuration
@@ -85,7 +122,8 @@ def toml_budgets(path):
 
 
 # the same figures as the partition's SDC states them
-DELAY = re.compile(r"set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (\S+) \[get_ports \{?([^{}\[\]]+(?:\[\*\])?(?: [^{}\[\]]+(?:\[\*\])?)*)\}?\]$")
+DELAY = re.compile(r"set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (\S+) "
+                   r"\[get_ports \{?([^{}\[\]]+(?:\[(?:\*|\d+)\])?(?: [^{}\[\]]+(?:\[(?:\*|\d+)\])?)*)\}?\]$")
 VARIABLE = re.compile(r"set (\w+) \[at_mean_arrival (\w+)\]$")
 CLOCK = re.compile(r"create_clock -name (\w+) -period (\S+) \[get_ports \w+\]$")
 UNCERTAINTY = re.compile(r"set_clock_uncertainty -(setup|hold) (\S+) \[all_clocks\]$")
@@ -114,7 +152,7 @@ def sdc_figures(path):
             direction, variable, side, value, ports = match.groups()
             for port in ports.split():
                 name = port.removesuffix("[*]")
-                if name not in PORT_GROUP or GROUPS[PORT_GROUP[name]][0] != direction:
+                if group_of(name) is None or GROUPS[group_of(name)][0] != direction:
                     raise CheckError(f"{where}: {port} is in no {direction} group")
                 key = (direction, name, side)
                 if key in delays:
@@ -132,7 +170,8 @@ def agree(budgets, figures, mode, path):
         low, high = budgets[(mode, group)]
         for port in ports:
             for side, expected in (("min", low), ("max", high)):
-                found = delays.get((direction, port, side))
+                # a bit without a delay of its own takes its bus's, as in the SDC
+                found = delays.get((direction, port, side)) or delays.get((direction, base_name(port), side))
                 if found is None:
                     raise CheckError(f"{path}: no {direction} {side} delay on {port}")
                 if found[0] != clock or abs(found[1] - expected) > 1e-6:
@@ -180,7 +219,7 @@ def read_top(path):
             clocks[words[1]] = (number(words[2], where), number(words[3], where))
         elif len(words) in (4, 5) and words[0] in ("input", "output") and words[2] in ("rise", "fall"):
             instance = words[1].split("/")[0]
-            group = PORT_GROUP.get(base_name(words[1]))
+            group = group_of(words[1])
             if group is None:
                 continue
             if GROUPS[group][0] != words[0] or (len(words) == 5) != (words[0] == "output"):
@@ -278,6 +317,7 @@ def main():
         failures += 0 if passed else 1
 
     try:
+        add_bit_groups(arguments.config)
         budgets = toml_budgets(arguments.config)
         figures = {}
         for mode in MODES:
@@ -389,7 +429,7 @@ def main():
             else:
                 proposed = floor(judged - arguments.margin)
             corner = "slow" if side == "max" else "fast"
-            keys = [(port, s) for port, s in partition[corner]["slack"] if s == side and base_name(port) in GROUPS[group][2]]
+            keys = [(port, s) for port, s in partition[corner]["slack"] if s == side and group_of(port) == group]
             slack_now = min((partition[corner]["slack"][key] for key in keys), default=None)
             if slack_now is None:
                 lines.append(f"{group:16} {side:4} {judged:9.1f} {budget:8.1f} {proposed:9.1f} {'untimed':>10}")
