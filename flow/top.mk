@@ -212,7 +212,8 @@ ECO_VARIABLES := TOP_ECO_CLOCK_SLEW TOP_ECO_CLOCK_CLUSTER TOP_ECO_CLOCK_INPUT_SL
   TOP_MAX_ROUTING_LAYER TOP_FILL_CELLS
 
 $(TOP_BUILD)/eco/inputs.md5: $(TOP_BUILD)/route/route.odb $(TOP_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/load.tcl \
-  flow/top/extract.tcl flow/top/eco.tcl flow/top/clock_eco.tcl flow/top/hold.tcl flow/top/vt.tcl flow/top/reroute.tcl flow/top/swap.tcl FORCE
+  flow/top/extract.tcl flow/top/eco.tcl flow/top/clock_eco.tcl flow/top/extraction.tcl \
+  flow/top/spef_except.py flow/top/hold.tcl flow/top/vt.tcl flow/top/reroute.tcl flow/top/swap.tcl FORCE
 	$(call stamp,'$(call TOP_SETTINGS,$(ECO_VARIABLES))')
 
 # extraction, repairs and routing of the changed nets, extraction again, threshold swaps

@@ -26,12 +26,10 @@ proc clock_eco_delay {inst} {
   $input connect $output
 }
 
-# Placement estimates for the new nets, the extraction for the rest.
+# Placement estimates for the new and changed nets, the extraction for the rest
+# (flow/top/extraction.tcl, with eco.tcl's snapshot of the extracted layout).
 proc clock_eco_timing {} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
-  }
+  read_extraction $::env(SPEF) $::extracted
 }
 
 # Worst slack in ps over a set of pins; a pin that no timed path reaches gives none.
@@ -79,57 +77,85 @@ proc clock_keep_arrival {kept report} {
 # SS, the east half earliest, and the samples missed setup into them by up to 68 ps,
 # where the estimates of the tree stage had the pins 66 ps apart. Each partition's
 # clock pin gets stages until its inputs reach ECO_PARTITION_CLOCK_SETUP ps of setup
-# slack, while hold into its sample pins keeps ECO_SAMPLE_HOLD_MARGIN at FF (the
-# samples' own repair margin, flow/top/hold.tcl) and setup out of
-# it keeps the same target at SS: a later partition clock takes from both. The hold
-# repair pads the other inputs in the strip; the samples' only room is the 4.32 um band
-# under the row, and their window (setup at SS plus hold at FF) was 10 to 30 ps in
-# t21, so some copies cannot reach both. The first round adds what the stage
-# estimates (16 ps at SS, 10 ps at FF) allow within both targets, each later round one
-# stage where that raises the lesser margin.
+# slack at SS, while setup out of it keeps the same target: a later partition clock
+# takes from both. A stage (16 ps at SS, 10 ps at FF) also takes hold from every
+# input, which the hold repair then pads back, at about 1.6 times the FF delay in
+# setup at SS on the same path. So each input pin is judged on its own: its setup
+# after k stages, less 1.6 times the hold that it would then lack against its repair
+# margin (ECO_SAMPLE_HOLD_MARGIN on the samples, flow/top/hold.tcl, and
+# ECO_HOLD_MARGIN on the other inputs). The worst pin of that sum is the partition's
+# margin. The pins with the least setup and the least hold are mostly not the same
+# ones (in t23 u_chan1's samples read +6.2 ps of setup and -4.6 ps of hold as two
+# worst figures, and the version that compared those two gave it no stage, after
+# which its routed samples missed setup by up to 8.2 ps with 41 ps of hold).
+# The first round takes the fewest stages that reach the target, or else the count
+# with the best margin; each later round adds one stage where that raises the margin.
+proc partition_clock_margin {pins stages} {
+  set worst 1e9
+  foreach entry $pins {
+    lassign $entry setup hold hold_target
+    set late [expr {$setup + $stages * 16.0 - $::env(ECO_PARTITION_CLOCK_SETUP)}]
+    if {$hold ne ""} {
+      set lack [expr {$hold_target - ($hold - $stages * 10.0)}]
+      if {$lack > 0} {
+        set late [expr {$late - 1.6 * $lack}]
+      }
+    }
+    set worst [expr {min($worst, $late)}]
+  }
+  return $worst
+}
+
 proc partition_clock_pins {report} {
   set target $::env(ECO_PARTITION_CLOCK_SETUP)
-  set hold_target $::env(ECO_SAMPLE_HOLD_MARGIN)
   set step_slow 16.0
-  set step_fast 10.0
   set added [dict create]
   for {set round 0} {$round <= 4} {incr round} {
     set more 0
     foreach inst [get_cells u_chan*] {
       set name [get_full_name $inst]
-      set inputs {}
-      set samples {}
+      # {setup hold hold_target} of each timed input pin, ps
+      set pins {}
       foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
         set pin_name [get_full_name $pin]
-        if {![regexp {/clk_(core|ring)$} $pin_name]} {
-          lappend inputs $pin
+        if {[regexp {/clk_(core|ring)$} $pin_name]} continue
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $setup] || abs($setup) >= 1e6} continue
+        set hold [get_property $pin slack_min]
+        if {![string is double -strict $hold] || abs($hold) >= 1e6} {
+          set hold ""
         }
-        if {[regexp {/smp_} $pin_name]} {
-          lappend samples $pin
-        }
+        set hold_target [expr {[regexp {/smp_} $pin_name] ? $::env(ECO_SAMPLE_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
+        lappend pins [list $setup $hold $hold_target]
       }
-      set outputs [get_pins -of_objects $inst -filter "direction == output"]
-      set setup_in [clock_eco_worst $inputs slack_max]
-      set hold_in [clock_eco_worst $samples slack_min]
-      set setup_out [clock_eco_worst $outputs slack_max]
+      if {![llength $pins]} {
+        error "eco: no timed input pin on $name"
+      }
+      set setup_out [clock_eco_worst [get_pins -of_objects $inst -filter "direction == output"] slack_max]
       if {![dict exists $added $name]} {
         dict set added $name 0
       }
-      puts $report [format "partition clock: %s round %d, %d stages, inputs setup %.1f ps hold %.1f ps, outputs setup %.1f ps" \
-        $name $round [dict get $added $name] $setup_in $hold_in $setup_out]
-      if {$setup_in >= $target || $round == 4} continue
+      set now [partition_clock_margin $pins 0]
+      puts $report [format "partition clock: %s round %d, %d stages, input margin %.1f ps (setup %.1f ps, hold %.1f ps), outputs setup %.1f ps" \
+        $name $round [dict get $added $name] $now \
+        [tcl::mathfunc::min {*}[lmap entry $pins {lindex $entry 0}]] \
+        [tcl::mathfunc::min {*}[lmap entry $pins {expr {[lindex $entry 1] eq "" ? 1e9 : [lindex $entry 1]}}]] $setup_out]
+      if {$now >= 0 || $round == 4} continue
+      set most [expr {int(floor(($setup_out - $target) / $step_slow))}]
+      set stages 0
       if {$round == 0} {
-        set stages [expr {min(int(floor(($target - $setup_in) / $step_slow)),
-          int(floor(($hold_in - $hold_target) / $step_fast)))}]
-      } else {
-        # One more stage where it raises the lesser of the two margins, hold counted
-        # in SS delay: hold that the repair pads at FF costs about 1.6 times as much
-        # setup at SS on the same path.
-        set now [expr {min($setup_in - $target, 1.6 * ($hold_in - $hold_target))}]
-        set next [expr {min($setup_in + $step_slow - $target, 1.6 * ($hold_in - $step_fast - $hold_target))}]
-        set stages [expr {$next > $now ? 1 : 0}]
+        set best $now
+        for {set count 1} {$count <= $most} {incr count} {
+          set margin [partition_clock_margin $pins $count]
+          if {$margin > $best} {
+            set best $margin
+            set stages $count
+          }
+          if {$margin >= 0} break
+        }
+      } elseif {$most >= 1 && [partition_clock_margin $pins 1] > $now} {
+        set stages 1
       }
-      set stages [expr {min($stages, int(floor(($setup_out - $target) / $step_slow)))}]
       if {$stages <= 0} continue
       set driver [$::block findInst clk_core_$name]
       if {$driver eq "NULL"} {

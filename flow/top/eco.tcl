@@ -68,6 +68,8 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+source flow/top/extraction.tcl
+set extracted [extraction_snapshot]
 
 remove_fillers
 
@@ -183,11 +185,9 @@ set_max_transition 320 [current_design]
 # parasitics then replace them on every net that the file holds: a net that the
 # repairs create or change is estimated again from its placement. Read from the file
 # alone, such a net had no parasitics at all (EST-0027), and in t11 and t12 the
-# repairs read setup 9 to 16 ps better than the extraction after rerouting.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF)
-}
+# repairs read setup 9 to 16 ps better than the extraction after rerouting. The nets
+# that the edits above changed keep their estimates (flow/top/extraction.tcl).
+read_extraction $::env(SPEF) $extracted
 repair_design -slew_margin 10 -cap_margin 10
 # The scan inputs are constant in the functional mode, which hid a 204 um wire into
 # u_chan1/scan_in[2] from the repair (0.38 ns at SS in t21): the shift constraints time
@@ -203,6 +203,13 @@ source flow/top/clock_eco.tcl
 source flow/top/hold.tcl
 clock_eco_timing
 clock_keep_arrival $clock_kept $report
+# the arrivals to keep, for the threshold stage, which checks them on the routed wires
+set handle [open $::env(OUT_DIR)/clock_kept.txt w]
+foreach pair $clock_kept {
+  lassign $pair inst before
+  puts $handle "[$inst getName] $before"
+}
+close $handle
 partition_clock_pins $report
 port_leaves $report
 repair_hold $::env(ECO_HOLD_MARGIN)

@@ -159,6 +159,66 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_key $inst]
 }
+source flow/top/extraction.tcl
+set extracted [extraction_snapshot]
+# wire estimates for the nets that the edits below change
+source $::env(RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+
+# kept clock arrivals on the routed wires
+# The ECO stage cuts the long input wire of a cloned clock buffer with a buffer halfway
+# and strings delay stages ahead of the clone until its output is back within 8 ps of
+# its arrival before the cut, timed on the placement estimate of the cut wire. On the
+# extraction of the routed ECO of trial e1 (t21's route) the clone arrived at 930.9 ps
+# at SS, 163.6 ps after its 767.3 ps before the cut, where the estimate had read
+# 760.7 ps, and setup from the BIST command registers under it into u_chan0 read
+# -112.3 ps. Here a clone that arrives more than 8 ps after its arrival before the cut
+# loses the stage next to it, one at a time, while that holds; the short wires that
+# this changes are estimated. On e1's layout eight stages came out (779.0 ps) and
+# setup at SS read +5.2 ps before the hold repair.
+set unkept 0
+if {![file exists $::env(OUT_DIR)/clock_kept.txt]} {
+  error "vt: no $::env(OUT_DIR)/clock_kept.txt from the ECO stage"
+}
+set handle [open $::env(OUT_DIR)/clock_kept.txt]
+set kept_pairs [split [string trim [read $handle]] \n]
+close $handle
+foreach pair $kept_pairs {
+  if {$pair eq ""} continue
+  lassign $pair name before
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string is double -strict $before]} {
+    error "vt: unparsed kept clock arrival: $pair"
+  }
+  for {set round 0} {$round < 16} {incr round} {
+    set now [get_property [sta::find_pin $name/Y] arrival_max_rise]
+    puts $report [format "clock kept: %s %.1f ps at SS, %.1f ps before the cut" $name $now $before]
+    if {$now <= $before + 8.0} break
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set stage ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set stage [$iterm getInst]
+      }
+    }
+    if {$stage eq "" || ![regexp {^eco_clock_delay\d+$} [$stage getName]] || [llength [$net getITerms]] != 2} break
+    set upstream [[$stage findITerm A] getNet]
+    $input disconnect
+    [$stage findITerm A] disconnect
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    incr unkept
+    read_extraction $::env(SPEF) $extracted
+  }
+}
+puts $report "clock kept: $unkept delay stages taken out"
+flush $report
+if {$unkept} {
+  slack_line "clock kept"
+}
 
 # sample pads out again
 # The repairs pad the samples' hold in steps of a whole buffer (BUFx2, about 9 ps at FF
@@ -217,10 +277,7 @@ foreach pin [get_pins u_chan*/smp_*] {
 puts $report "samples: $unpadded hold buffers taken out"
 flush $report
 if {$unpadded} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
-  }
+  read_extraction $::env(SPEF) $extracted
   slack_line "samples"
 }
 
@@ -232,9 +289,6 @@ if {$unpadded} {
 # sign-off does; a net that it rebuilds is estimated from its placement, with 5% of
 # margin. Estimates made before the edits would stop the repairs (EST-0104), so they
 # come first and the extraction replaces them.
-source $::env(RC_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_wire_rc -clock -layer M5
 set_max_transition 320 [current_design]
 # The test inputs are constants under case analysis in every mode, so that no repair
 # so far has buffered their nets to the partitions' pins, where the views give
@@ -244,10 +298,7 @@ unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
 set slew_before [sta::max_slew_violation_count]
 puts "slew: pins over their limit on the extraction"
 report_check_types -max_slew -max_capacitance -violators
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF)
-}
+read_extraction $::env(SPEF) $extracted
 repair_design -slew_margin 5 -cap_margin 5
 set slew_new 0
 set slew_resized 0
@@ -323,7 +374,7 @@ if {![llength $targets]} {
 }
 
 # legalisation and routing of the new and resized cells
-if {$slew_new || $slew_resized || $hold_new || $unpadded || [llength $targets]} {
+if {$slew_new || $slew_resized || $hold_new || $unpadded || $unkept || [llength $targets]} {
   remove_fillers
   set delay_master [[ord::get_db] findMaster $skew_cell]
   set index 0
@@ -378,7 +429,7 @@ if {$slew_new || $slew_resized || $hold_new || $unpadded || [llength $targets]} 
     incr changed
   }
   puts $report "route: $slew_new slew cells, $slew_resized resized, $hold_new hold cells, $index delay cells,\
-    $unpadded hold buffers out;\
+    $unpadded hold buffers out, $unkept clock stages out;\
     [llength $changed_insts]\
     cells placed and $changed nets routed again"
   flush $report
