@@ -31,6 +31,134 @@ proc slack_line {stage} {
   flush $::report
 }
 slack_line "before"
+
+# connectivity before the changes, as extracted
+# The routing of the changes below rebuilds the nets whose connections differ from
+# these; the threshold swaps keep every net's connections.
+proc terminals {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set block [ord::get_db_block]
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [terminals $net]
+}
+source flow/top/extraction.tcl
+set extracted [extraction_snapshot]
+# wire estimates for the nets that the edits below change
+source $::env(RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+
+# kept clock arrivals on the routed wires
+# The ECO stage cuts the long input wire of a cloned clock buffer with a buffer halfway
+# and strings delay stages ahead of the clone until its output is back within 8 ps of
+# its arrival before the cut, timed on the placement estimate of the cut wire. On the
+# extraction of the routed ECO of trial e1 (t21's route) the clone arrived at 930.9 ps
+# at SS, 163.6 ps after its 767.3 ps before the cut, where the estimate had read
+# 760.7 ps, and setup from the BIST command registers under it into u_chan0 read
+# -112.3 ps. Here a clone that arrives more than 8 ps after its arrival before the cut
+# loses the stage next to it, one at a time, while that holds; the short wires that
+# this changes are estimated. On e1's layout eight stages came out (779.0 ps) and
+# setup at SS read +5.2 ps before the hold repair.
+# The ECO's delay stage next to a clock buffer's input comes out: its input net takes
+# the buffer. 0 where the buffer's driver is no such stage.
+proc clock_stage_out {inst} {
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set stage ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set stage [$iterm getInst]
+    }
+  }
+  if {$stage eq "" || ![regexp {^eco_clock_delay\d+$} [$stage getName]] || [llength [$net getITerms]] != 2} {
+    return 0
+  }
+  set upstream [[$stage findITerm A] getNet]
+  $input disconnect
+  [$stage findITerm A] disconnect
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+  $input connect $upstream
+  return 1
+}
+
+set unkept 0
+if {![file exists $::env(OUT_DIR)/clock_kept.txt]} {
+  error "vt: no $::env(OUT_DIR)/clock_kept.txt from the ECO stage"
+}
+set handle [open $::env(OUT_DIR)/clock_kept.txt]
+set kept_pairs [split [string trim [read $handle]] \n]
+close $handle
+foreach pair $kept_pairs {
+  if {$pair eq ""} continue
+  lassign $pair name before
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string is double -strict $before]} {
+    error "vt: unparsed kept clock arrival: $pair"
+  }
+  for {set round 0} {$round < 16} {incr round} {
+    set now [get_property [sta::find_pin $name/Y] arrival_max_rise]
+    puts $report [format "clock kept: %s %.1f ps at SS, %.1f ps before the cut" $name $now $before]
+    if {$now <= $before + 8.0 || ![clock_stage_out $inst]} break
+    incr unkept
+    read_extraction $::env(SPEF) $extracted
+  }
+}
+puts $report "clock kept: $unkept delay stages taken out"
+flush $report
+if {$unkept} {
+  slack_line "clock kept"
+}
+
+# partition clock stages on the routed wires
+# The ECO stage adds stages ahead of a partition's clock buffer on estimated wires. On
+# the extraction of trial t27's routed ECO (t26's route) the samples into u_chan1, which had two
+# stages and +6.0 ps of hold in the ECO's estimate, read -27.3 ps at FF, and the hold
+# repair put 273 buffers on them in the band under the row, where the global route
+# then failed (GRT-0116). Here a partition whose sample pins miss their hold margin
+# (ECO_SAMPLE_HOLD_MARGIN) loses a stage, one at a time, while its inputs keep
+# ECO_PARTITION_CLOCK_SETUP ps of setup at SS after the stage's 16 ps.
+proc worst_slack {pins property} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+set unstaged 0
+foreach partition [get_cells u_chan*] {
+  set name [get_full_name $partition]
+  set driver [$block findInst clk_core_$name]
+  if {$driver eq "NULL"} {
+    error "vt: no clock buffer clk_core_$name for $name/clk_core"
+  }
+  set inputs {}
+  foreach pin [get_pins -of_objects $partition -filter "direction == input"] {
+    if {![regexp {/clk_(core|ring)$} [get_full_name $pin]]} {
+      lappend inputs $pin
+    }
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set hold [worst_slack [get_pins $name/smp_*] slack_min]
+    set setup [worst_slack $inputs slack_max]
+    puts $report [format "partition clock: %s, samples hold %.1f ps, inputs setup %.1f ps" $name $hold $setup]
+    if {$hold >= $::env(ECO_SAMPLE_HOLD_MARGIN) || $setup - 16.0 < $::env(ECO_PARTITION_CLOCK_SETUP)} break
+    if {![clock_stage_out $driver]} break
+    incr unstaged
+    read_extraction $::env(SPEF) $extracted
+  }
+}
+puts $report "partition clock: $unstaged delay stages taken out"
+flush $report
+if {$unstaged} {
+  slack_line "partition clock"
+}
+
 set hold_before [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
 set hold_floor [expr {min($hold_before, $::env(ECO_HOLD_MARGIN))}]
 
@@ -144,81 +272,15 @@ set_clock_uncertainty -hold [expr {8 + $::env(ECO_PARTITION_HOLD)}] [get_pins u_
 slack_line "functional"
 set block [ord::get_db_block]
 
-# cells and connectivity before the last changes
-proc terminals {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
+# cells before the last changes, swaps included
 proc cell_key {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [terminals $net]
 }
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_key $inst]
 }
-source flow/top/extraction.tcl
-set extracted [extraction_snapshot]
-# wire estimates for the nets that the edits below change
-source $::env(RC_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_wire_rc -clock -layer M5
 
-# kept clock arrivals on the routed wires
-# The ECO stage cuts the long input wire of a cloned clock buffer with a buffer halfway
-# and strings delay stages ahead of the clone until its output is back within 8 ps of
-# its arrival before the cut, timed on the placement estimate of the cut wire. On the
-# extraction of the routed ECO of trial e1 (t21's route) the clone arrived at 930.9 ps
-# at SS, 163.6 ps after its 767.3 ps before the cut, where the estimate had read
-# 760.7 ps, and setup from the BIST command registers under it into u_chan0 read
-# -112.3 ps. Here a clone that arrives more than 8 ps after its arrival before the cut
-# loses the stage next to it, one at a time, while that holds; the short wires that
-# this changes are estimated. On e1's layout eight stages came out (779.0 ps) and
-# setup at SS read +5.2 ps before the hold repair.
-set unkept 0
-if {![file exists $::env(OUT_DIR)/clock_kept.txt]} {
-  error "vt: no $::env(OUT_DIR)/clock_kept.txt from the ECO stage"
-}
-set handle [open $::env(OUT_DIR)/clock_kept.txt]
-set kept_pairs [split [string trim [read $handle]] \n]
-close $handle
-foreach pair $kept_pairs {
-  if {$pair eq ""} continue
-  lassign $pair name before
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![string is double -strict $before]} {
-    error "vt: unparsed kept clock arrival: $pair"
-  }
-  for {set round 0} {$round < 16} {incr round} {
-    set now [get_property [sta::find_pin $name/Y] arrival_max_rise]
-    puts $report [format "clock kept: %s %.1f ps at SS, %.1f ps before the cut" $name $now $before]
-    if {$now <= $before + 8.0} break
-    set input [$inst findITerm A]
-    set net [$input getNet]
-    set stage ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set stage [$iterm getInst]
-      }
-    }
-    if {$stage eq "" || ![regexp {^eco_clock_delay\d+$} [$stage getName]] || [llength [$net getITerms]] != 2} break
-    set upstream [[$stage findITerm A] getNet]
-    $input disconnect
-    [$stage findITerm A] disconnect
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $net
-    $input connect $upstream
-    incr unkept
-    read_extraction $::env(SPEF) $extracted
-  }
-}
-puts $report "clock kept: $unkept delay stages taken out"
-flush $report
-if {$unkept} {
-  slack_line "clock kept"
-}
 
 # sample pads out again
 # The repairs pad the samples' hold in steps of a whole buffer (BUFx2, about 9 ps at FF
@@ -374,7 +436,7 @@ if {![llength $targets]} {
 }
 
 # legalisation and routing of the new and resized cells
-if {$slew_new || $slew_resized || $hold_new || $unpadded || $unkept || [llength $targets]} {
+if {$slew_new || $slew_resized || $hold_new || $unpadded || $unkept || $unstaged || [llength $targets]} {
   remove_fillers
   set delay_master [[ord::get_db] findMaster $skew_cell]
   set index 0
@@ -429,7 +491,7 @@ if {$slew_new || $slew_resized || $hold_new || $unpadded || $unkept || [llength 
     incr changed
   }
   puts $report "route: $slew_new slew cells, $slew_resized resized, $hold_new hold cells, $index delay cells,\
-    $unpadded hold buffers out, $unkept clock stages out;\
+    $unpadded hold buffers out, [expr {$unkept + $unstaged}] clock stages out;\
     [llength $changed_insts]\
     cells placed and $changed nets routed again"
   flush $report
