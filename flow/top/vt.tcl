@@ -248,7 +248,10 @@ puts $report "swapped: [dict size $swapped] cells"
 # skew_out ps of slack and its D and SI pins skew_room ps of hold at FF, in the
 # functional mode and in shift. In trial t16 the phase detector's sum_q[24] register
 # (all SLVT) read -3.7 ps at D, +24.3 ps after Q and +114.9 ps of hold; a BUFx2 there
-# gave +3.4 ps once routed and extracted.
+# gave +3.4 ps once routed and extracted. A miss of skew_max up to twice that gets two
+# cells in series, where the paths from the output have skew_out ps more and the hold
+# 10 ps more: in trial t29, with the broadcast clone back at its arrival before the
+# cut, sum_q[24] read -11.8 ps at D, +66.4 ps after Q and +120.5 ps of hold.
 set skew_cell BUFx2_ASAP7_75t_L
 set skew_max 10
 set skew_out 20
@@ -423,12 +426,13 @@ foreach miss $misses {
   set out [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max]
   set hold [get_property $pin slack_min]
   set shift_hold [expr {[dict exists $si_hold $name] ? [dict get $si_hold $name] : "over $skew_room"}]
-  set taken [expr {-$slack < $skew_max && $out > $skew_out && $hold > $skew_room
+  set cells [expr {-$slack < $skew_max ? 1 : 2}]
+  set taken [expr {-$slack < 2 * $skew_max && $out > $skew_out * $cells && $hold > $skew_room + 10 * ($cells - 1)
                    && ![dict exists $si_hold $name]}]
   puts $report [format "skew: %s D %.1f ps, after Q %.1f ps, hold %.1f ps, shift hold %s: %s" $name $slack $out $hold \
-    $shift_hold [expr {$taken ? "delayed" : "left"}]]
+    $shift_hold [expr {$taken ? "delayed by $cells cells" : "left"}]]
   if {$taken} {
-    lappend targets [sta::sta_to_db_inst $inst]
+    lappend targets [list [sta::sta_to_db_inst $inst] $cells]
   }
 }
 if {![llength $targets]} {
@@ -440,17 +444,20 @@ if {$slew_new || $slew_resized || $hold_new || $unpadded || $unkept || $unstaged
   remove_fillers
   set delay_master [[ord::get_db] findMaster $skew_cell]
   set index 0
-  foreach inst $targets {
+  foreach target $targets {
+    lassign $target inst cells
     set clock_pin [$inst findITerm CLK]
-    set buffer [odb::dbInst_create $block $delay_master skew_delay[incr index]]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$clock_pin getNet]
-    set output [odb::dbNet_create $block skew_delay${index}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    $clock_pin disconnect
-    $clock_pin connect $output
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      set buffer [odb::dbInst_create $block $delay_master skew_delay[incr index]]
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [$clock_pin getNet]
+      set output [odb::dbNet_create $block skew_delay${index}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm Y] connect $output
+      $clock_pin disconnect
+      $clock_pin connect $output
+    }
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]
