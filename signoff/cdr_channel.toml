@@ -75,7 +75,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "rst_ring_sync_n"
 modes = ["func", "bist"]
-input_ns = [0.035, 0.2]
+input_ns = [0.035, 0.26]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

@@ -82,7 +82,7 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[*]}]
 # A hop joins two copies of this block across a channel of at most 12 um.
 set_input_delay {*}$ring -max 300 [get_ports {ring_in[*] ring_in_frame}]
 set_input_delay {*}$ring -min 40 [get_ports {ring_in[*] ring_in_frame}]
-set_input_delay {*}$ring -max 200 [get_ports rst_ring_sync_n]
+set_input_delay {*}$ring -max 260 [get_ports rst_ring_sync_n]
 set_input_delay {*}$ring -min 35 [get_ports rst_ring_sync_n]
 set_output_delay {*}$ring -max 2450 [get_ports {ring_out[*] ring_out_frame}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out[*] ring_out_frame}]

@@ -20,6 +20,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # minutes, where this form took 24.
 set data_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk_ring] -filter "lib_pin_name == D"]
 set_false_path -hold -from [get_clocks clk_core] -to $data_pins
+# The partitions' crossings also run from clk_ring into the D pins of clk_core registers
+# (the configuration launches of u_regs into the channel's cfg_ registers), where the
+# partition's own shift constraints skip hold in both directions. With the ECO's delay
+# stages ahead of the partitions' clk_core pins, flat timing of trial t29 read hold
+# -34.1 ps at FF on 462 of them in shift (u_chan7/u_regs.u_config.launch_config_q[28]
+# to u_chan7/cfg_offset[12], D), which no flop captures while scan_en is high. The top's
+# own registers have no such crossing, so this exception names no top-level path.
+set core_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk_core] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks clk_ring] -to $core_data_pins
 
 # test controls
 # The tester holds scan_en and test_mode high for the whole shift.
