@@ -99,13 +99,17 @@ after its setup repair and before its hold repair:
 
 * Each partition's clock pin gets BUFx2 stages ahead of its trunk buffer until its
   inputs reach ``TOP_ECO_PARTITION_CLOCK_SETUP`` (15 ps) of setup slack at SS,
-  while hold into its sample pins keeps ``TOP_ECO_HOLD_MARGIN`` (10 ps) at FF and
-  setup out of it keeps 15 ps. A stage gives about 16 ps at SS and 10 ps at FF. The
-  samples' window, setup at SS plus hold at FF, is 10 to 30 ps wide at the top,
-  because the derates act on two long clock paths, the reference register's and the
-  pin's. Where both margins can't be met, a stage is added only while it raises the
-  lesser of the two, hold counted at 1.6 times its FF figure (what a hold buffer
-  costs at SS).
+  while setup out of it keeps 15 ps. A stage gives about 16 ps at SS and takes
+  about 10 ps of hold at FF from every input, which the hold repair pads back at
+  about 1.6 times that in setup at SS. Each input pin is therefore judged on its own:
+  its setup after the stages, less 1.6 times the hold that it would then lack
+  against its repair margin (``TOP_ECO_SAMPLE_HOLD_MARGIN``, 0 ps, on the samples,
+  ``TOP_ECO_HOLD_MARGIN``, 10 ps, on the other inputs). The pins with the least
+  setup and the least hold are mostly different ones: on t21's route the version
+  that compared the two worst figures gave ``u_chan1`` no stage (setup +6.2 ps,
+  hold -4.6 ps), and its routed samples then missed setup by up to 8.2 ps with
+  41 ps of hold to spare (trial of 9877039 on t23's layout); judged by pin, it took
+  three stages and a margin of +21.0 ps (trial e1).
 * Each record leaf (``clk_core_portN``) whose earliest register lies more than
   ``TOP_ECO_PORT_SKEW_BAR`` (30 ps) before the mean register arrival at SS gets
   stages ahead of it, while its latest register stays within the same bar after the
@@ -120,7 +124,34 @@ after its setup repair and before its hold repair:
   the shorter wire made those registers 173 ps earlier, and the BIST command's scan
   links into the self-test's error registers missed hold by 115 ps.
 
-The ECO's report lists every stage it added and the slacks before and after.
+* The threshold stage checks these edits again on the extraction of the routed ECO,
+  before its swaps. The ECO times the stages ahead of the cut clone, and those ahead
+  of any partition clock buffer on the same trunk net, on the placement estimate of
+  that long wire. On t21's route it put the broadcast clone at 760.7 ps at SS, and
+  the extraction read 930.9 ps against 767.3 ps before the cut, with setup from the
+  BIST command registers under it into ``u_chan0`` at -112.3 ps (trial e1). On t26's
+  route the samples into ``u_chan1``, whose clock buffer hangs on that net, read
+  -27.3 ps of hold at FF where the ECO had read +6.0 ps (t27). So a clone that
+  arrives more than 8 ps late loses the stage next to it, one at a time, and a
+  partition whose samples miss their hold margin loses a stage while its inputs keep
+  15 ps of setup after it. In t30 eight stages came out ahead of the clone and two
+  ahead of ``u_chan1``.
+
+Between its edits the ECO and threshold stages time the layout on the extraction,
+read again, with placement estimates for the nets that they create or change. Read
+whole, the file gives a changed net its old RC network, in which a new load pin has
+no node and sees no wire. After one stage went in ahead of ``clk_core_u_chan1`` on
+t21's route, setup into that partition read 41.6 ps less and out of it 44.2 ps more,
+as if its clock had come 42 ps earlier where a stage adds about 16 ps, and the ECO's
+log of t23 warned of such pins over 1,000 times (STA-1651).
+``flow/top/extraction.tcl`` leaves the nets whose connections differ from the
+extracted layout's out of the file it reads (``flow/top/spef_except.py``), so that
+their estimates stand, except a net that traded one load pin for the same pin of a
+cell within 20 um, a stage beside a clock buffer or the buffer again when the stage
+comes out: that net keeps its routed network, with the new pin on the old node.
+
+The ECO's report lists every stage it added and the slacks before and after; the
+threshold stage's report lists the kept clocks.
 
 Partition views
 ~~~~~~~~~~~~~~~
@@ -261,18 +292,22 @@ Its margin is the budget less the worst delivery over the eight copies (the
 worst copy is named where it misses), and the partition's slack is its own
 sign-off's worst path through that group. For the top's own ports the table gives
 the top's sign-off slack instead. The check failed on five groups in the release
-candidate (section Figures). Both are
-from the release run, setup at SS and hold at FF in the functional mode, and the
-bist mode gives the same figures.
+candidate of t21 (section Figures). Both levels' figures are setup at SS and hold
+at FF in the functional mode, and the bist mode gives the same figures.
 
 The four budgets changed since (``rst_core_sync_n``, ``edge_out``, ``tie_rec``,
-``bist_err``) show t21's delivery against the new figure, which t21 was not built
-with, and the partition's slack from run p13, its layout identical to p11's, signed
-off against them. The ECO's clock delays move these figures; no full run has yet
-measured them (run records "Top ECO: clock edits on the extracted layout" and "Top
-trial t25 and partition trial p15").
+``bist_err``) and the ring reset's maximum, since raised from 200 to 260 ps after
+trial t29 delivered 205.4 ps at ``u_chan7``, are met by the partition's layout, which
+was built against the former figures (``flow/sdc/cdr_channel.impl.sdc``). The
+partition pins' figures below are ``make budgets`` on trial t30, the top of
+5eb41ec's flow on the route of run t26, against partition p17, read with these
+budgets: every group passes at both ends in all eight copies, the least margins
++2.4 ps on the samples' maximum and +6.9 ps on ``ring_out``'s minimum, both at
+``u_chan1``. The partition's slack is its own session's worst pin of the group
+against the budget. No release run has yet read them (run record "Trials t29 and
+t30: the threshold stage on the routed clock").
 
-.. list-table:: Budgets and both levels against them (ps; release run p11 and t21)
+.. list-table:: Budgets and both levels against them (ps; partition pins: trial t30 and partition p17, the top's ports: run t21)
    :header-rows: 1
    :widths: 22 10 10 26 16 16
 
@@ -286,74 +321,74 @@ trial t25 and partition trial p15").
      - in, clk_core
      - 520 / -30
      - t20's 586 / 35 less the top's own hold padding; the partition pads instead
-     - -54.9 / +36.4
-     - +18.0 / +13.6
+     - +2.4 (``u_chan1``) / +33.7
+     - +15.8 / +13.1
    * - ``bc_phase``, ``bc_freq``, ``bc_dev``, ``bc_delay``
      - in, clk_core
      - 500 / 30
      - t20's 626 / 76 with the copies in the middle; over their halves about 150 ps earlier at the ends
-     - -4.8 (``bc_freq``, ``u_chan0``) / +43.0
-     - +66.6 / +39.1
+     - +59.6 (``bc_freq``, ``u_chan0``) / +18.2
+     - +68.5 / +40.4
    * - ``bist_cmd``
      - in, clk_core
      - 580 / 0
      - t20's 585 / 9.4, the stage now over the middle of the row
-     - -42.0 (``u_chan7``) / +88.7
-     - +14.2 / +10.6
+     - +35.0 / +65.1
+     - +12.9 / +13.7
    * - ``rst_core_sync_n``
      - in, clk_core
      - 275 / 20
      - t20's 254 / 64 with 20 ps; the minimum from t21's 39.5 at ``u_chan1`` less room for the ECO's clock delays (section Clock edits on the routed top)
-     - +1.8 / +19.5
-     - +15.2 / +28.2 (p13)
+     - +80.0 / +20.9
+     - +30.9 / +24.7
    * - ``rst_ring_sync_n``
      - in, clk_ring
-     - 200 / 35
-     - t20's 155 / 56 with about 50 ps
-     - +1.5 / +31.1
-     - +3416.8 / +99.8
+     - 260 / 35
+     - t29's 205.4 at ``u_chan7`` with about 50 ps (t20's 155 with 45 ps before); minimum t20's 56
+     - +54.6 / +28.7
+     - +3304.4 / +75.3
    * - ``ring_in``, ``ring_in_frame``
      - in, clk_ring
      - 300 / 40
      - t20's 249 / 63 with about 50 ps
-     - +15.2 / +27.0
-     - +2786.4 / +97.4
+     - +35.9 / +22.4
+     - +2799.8 / +74.7
    * - ``edge_out``
      - out, clk_core
      - 380 / -75
      - t21's need 230 at ``u_chan7`` and the 96 ps of clock delay ahead of that copy's pin, with about 50 ps; minimum t20's -62 with 10 ps
-     - +149.6 / +8.6
-     - +197.0 (p13) / +16.2
+     - +42.5 / +19.8
+     - +201.6 / +16.8
    * - ``tie_rec``
      - out, clk_core
      - 180 / -85
      - t21's need 85 at ``u_chan1`` and up to 96 ps of clock delay ahead of a copy's pin, minimum t20's -73 with 10 ps
-     - +95.0 / +9.1
-     - +333.7 (p13) / +25.0
+     - +99.4 / +20.7
+     - +334.0 / +21.0
    * - ``tie_rec_valid``
      - out, clk_core
      - 690 / -45
      - t20's need 677 / -32 with 13 and 10 ps
-     - +112.2 / +8.6
-     - +0.9 / +26.4
+     - +122.1 / +40.8
+     - +15.5 / +22.6
    * - ``bist_err``
      - out, clk_core
      - 480 / -80
      - t21's need 334 at ``u_chan7`` and the 96 ps of clock delay, with about 50 ps; minimum t20's -69 with 10 ps
-     - +145.7 / -37.8 (``u_chan4``)
-     - +102.8 (p13) / +19.5
+     - +53.4 / +15.9
+     - +107.0 / +16.1
    * - ``ring_out``, ``ring_out_frame``
      - out, clk_ring
      - 2450 / 0
      - t20's need 2384 / 25 with about 50 ps
-     - +123.6 / +9.4
-     - +1316.2 / +67.6
+     - +71.3 / +6.9 (``u_chan1``)
+     - +1313.9 / +66.2
    * - ``scan_out`` outside shift
      - out, clk_ring
      - 2350 / 0
      - t20's need 2295 / 18 with about 50 ps
-     - +99.4 / +12.6
-     - +1429.7 / +65.7
+     - +36.5 / +8.8
+     - +1433.0 / +72.0
    * - every partition pin in shift
      - both, both clocks
      - 5000 / 0

@@ -118,3 +118,9 @@ t23,groyne_cdr,4,eco,,-12.7,-164.9,2.1,,0,222452,
 p14,cdr_channel,4,final,40143,-1.1,-1.1,5.0,,0,19316,5381
 p15,cdr_channel,4,final,40127,12.7,0.0,7.7,,0,19316,5380
 t25,groyne_cdr,4,final,,5.2,0.0,5.0,,0,222452,3767.3
+p17,cdr_channel,4,final,40127,12.7,0.0,7.7,,0,19316,5380
+t26,groyne_cdr,4,route,,-48.9,-8140.5,15.1,0.00,0,222452,
+t27,groyne_cdr,4,eco,,-5.4,-13.0,0.6,,,222452,
+t28,groyne_cdr,4,eco,,-14.3,-47.7,0.3,,,222452,
+t29,groyne_cdr,4,final,29374,-11.7,-11.7,6.9,,0,222452,3741.3
+t30,groyne_cdr,4,final,29376,5.8,0.0,6.9,,0,222452,3741.5

@@ -20,16 +20,16 @@ groyne_cdr,bench_bist_cycles,10273
 groyne_cdr,bench_blocks_per_cycle,1
 groyne_cdr,bench_cycles,8567
 groyne_cdr,bench_edges_per_cycle,4
-groyne_cdr,cell_area_um2,3932.5
+groyne_cdr,cell_area_um2,3741.49
 groyne_cdr,core_area_um2,222452
 groyne_cdr,die_area_um2,225035
-groyne_cdr,excepted_endpoints,608
-groyne_cdr,exceptions,23
-groyne_cdr,hold_slack_ns,0.001071
+groyne_cdr,excepted_endpoints,697
+groyne_cdr,exceptions,24
+groyne_cdr,hold_slack_ns,0.006891
 groyne_cdr,max_delays_ns,0.88889
 groyne_cdr,period_ns,0.88889
-groyne_cdr,power_mw,578.335
-groyne_cdr,setup_slack_ns,0.004352
+groyne_cdr,power_mw,578.362
+groyne_cdr,setup_slack_ns,0.005775
 groyne_cdr,synth_cells,17792
 groyne_cdr,timed_endpoints,23746
-groyne_cdr,wire_length_um,431546
+groyne_cdr,wire_length_um,438871

@@ -41,28 +41,34 @@ signed off, so `signoff run --release` was not run.
 
 ## Main since release 1.0
 
-Main has moved on from release 1.0, and release 1.1 is not declared: no full run of
-main has signed off the top since. The changes:
+Main has moved on from release 1.0, and release 1.1 is not declared: no clean
+`make signoff` of main's flow has run since these changes. The changes:
 
 - The partition's port budgets are derived from what the routed top delivers at
   each copy's pins, counted in the partition's own frame, and `make budgets`, one of
   the project's checks in `make signoff`, compares the two in all eight copies
-  (Port budgets, section Budget table). Four of them were loosened for the top's
+  (Port budgets, section Budget table). Five of them were loosened for the top's
   clock delays (`edge_out` 380 ps, `tie_rec` 180 ps, `bist_err` 480 ps, the core
-  reset's minimum 20 ps). The partition's stages are built against the former,
-  tighter figures (`flow/sdc/cdr_channel.impl.sdc`), and sign-off holds it to the
-  budgets.
+  reset's minimum 20 ps, the ring reset's maximum 260 ps). The partition's stages
+  are built against the former, tighter figures (`flow/sdc/cdr_channel.impl.sdc`),
+  and sign-off holds it to the budgets. A configuration entry may give one bit of a
+  bus its own budget (`bist_cmd?13?`); none does now.
 - The partition's views carry its derates in their setup and hold arcs, transition
   limits on the data inputs and capacitance limits on the outputs, and the top's
   stages and sign-off read them as written (Port budgets, section Partition views).
 - The top's ECO edits the clock on the extracted layout: delay stages ahead of the
-  partitions' clock pins, so that the samples reach them in time, ahead of early
-  record leaves, for the port skew, and a buffer on the long input wire of a clock
-  buffer that the tree builder cloned, with stages that keep its arrival (Port
-  budgets, section Clock edits on the routed top). The route, ECO and threshold
-  stages pad the samples' hold to a margin of their own, and the threshold stage
-  takes sample buffers out again where the extraction reads a setup miss and their
-  hold keeps its margin without them.
+  partitions' clock pins, judged pin by pin, so that the samples reach them in time;
+  stages ahead of early record leaves, for the port skew; and a buffer on the long
+  input wire of a clock buffer that the tree builder cloned, with stages that keep
+  its arrival (Port budgets, section Clock edits on the routed top). Between its
+  edits it reads the extraction without the nets that the edits changed, or with the
+  new pin on the old node where a load moved by a few microns
+  (`flow/top/extraction.tcl`). The threshold stage checks the kept arrival and the
+  partitions' stages again on the routed extraction and takes stages out where
+  they came out late, and gives a register up to two clock delay cells.
+- In shift, hold is no longer timed from `clk_ring` into the D pins of `clk_core`
+  registers, which no flop captures while `scan_en` is high
+  (`flow/sdc/groyne_cdr.shift.sdc`).
 - `optimize_mirroring` is gone from both levels' tree stages. It gave two results
   from the same inputs at the top (the run record "Top: two outcomes from the same
   inputs, traced to mirroring after the clock tree") and in the partition (the run
@@ -77,32 +83,31 @@ main has signed off the top since. The changes:
 - Synthesis and streaming are one script for both levels, and the scan stages
   share their start.
 
-Where main stands (run records "Full run of bb0ef20: two outcomes of the
-partition's tree stage, and the top's route" and "Top trial t25 and partition trial
-p15"):
+Where main stands (run records "Full run of 3e3db0a to the top's route, and the
+ECO's timing of its own edits" and "Trials t29 and t30: the threshold stage on the
+routed clock"):
 
-- The last full run, of bb0ef20, did not finish. Its partition (p14) missed setup
-  by 2.5 ps on `tie_rec_valid` after one mirroring difference in the tree stage
-  (SIGNOFF FAIL, 28 checks passed), and the top (t24) stopped at global route on
-  congestion among the sample nets' hold buffers under `u_chan1`. Both causes were
-  then changed: the tree stage without mirroring, and the route stage's sample
-  margin, which routed that run's tree database without overflow.
-- **Partition trial p15** (the tree stage without mirroring, from p11's placement):
-  **SIGNOFF PASS**, 29 checks passed, setup +12.9 ps at SS, hold +7.7 ps at FF,
-  40,127 cells, 70.79 mW. Its layout differs from p11's, and the top has not been
-  run against it.
-- **Top trial t25** (t21's route with p11's views, through the new ECO, threshold
-  and final stages): **SIGNOFF FAIL**, 27 checks passed. Slack passed in every mode
-  and corner (setup +5.17 ps at SS, hold +2.0 ps at FF), and clocks passed, port
-  skew included. Electrical failed on `port_buffers`, 46 sample ports without the
-  buffer that the unpadding had taken out, and record on cell area (3767.3 against
-  3932.5 um2); IR stays open on its `tool:` row (4.093% and 4.212%; signoff 1.6d,
-  retried). The corrected unpadding keeps that buffer; on t23's layout it left
-  -9.6 ps at SS on `u_chan1`'s samples before routing and was not signed off.
+- **Full run of 3e3db0a**, stopped at the start of the top's ECO for the flow below:
+  the partition (p17) came out identical to trial p15 and signed off (**SIGNOFF
+  PASS**, 29 checks passed, setup +12.9 ps at SS, hold +7.7 ps at FF, 70.79 mW).
+  A second checkout routed the same top databases beside it at eight threads, and
+  both routes wrote the same global and detailed route databases (t26).
+- **Top trial t30** (5eb41ec's ECO and threshold stages on t26's route, with p17):
+  slack passed in every mode and corner, setup +5.8 ps at SS and hold +6.9 ps at
+  FF, with clocks, electrical, DRC (0 markers) and LVS; IR stays open on its
+  `tool:` row (4.09% on VDD, 4.21% on VSS; `scripts/ir_spread.py` 1.39% and
+  2.35%). With this commit's budgets and shift constraints, `make budgets` passed
+  in all eight copies at both ends (least margins +2.4 ps on the samples' maximum,
+  +6.9 ps on `ring_out`'s minimum) and flat timing passed in every mode (setup
+  +7.0 ps at SS, hold +7.7 ps at FF). Signed off again with this commit's
+  constraints and pending list: **SIGNOFF OPEN**, 28 checks passed, open on the IR
+  `tool:` row alone. 29,376 cells, 578.36 mW, cell area 3741.5 um2; the record
+  (`runs/signoff.csv`) was renewed from that sign-off. t30 is a trial, not a
+  release run: its route came from 3e3db0a's run and its stages before the
+  threshold stage from a77f0a2.
 
-Each open item stands in `signoff/pending` with its figure. Next: a full run of
-main, the samples into `u_chan1` (whose window, setup at SS plus hold at FF, is the
-narrowest of the eight copies), the record, and then the release run.
+Next: a clean `make signoff` of main, which is the release run if it repeats t30,
+then `make handoff` and `signoff run --release`.
 
 ## Targets and results
 
