@@ -35,6 +35,9 @@ budgets:
 # to the partition's.
 BUDGETS_CASE := --config tests/cases/budget_limits/cdr_channel.toml --sdc-dir tests/cases/budget_limits
 
+# A bit with a budget of its own, whose late case is 30 ps over it and 20 ps inside the bus's.
+BUDGETS_BIT := --config tests/cases/budget_bit/cdr_channel.toml --sdc-dir tests/cases/budget_bit
+
 budgets-case:
 	python3 scripts/budget_check.py $(BUDGETS_CASE) --measured tests/cases/budget_clean --out $(BUDGETS_OUT)/clean
 	@if python3 scripts/budget_check.py $(BUDGETS_CASE) --measured tests/cases/budget_late --out $(BUDGETS_OUT)/late \
@@ -42,3 +45,10 @@ budgets-case:
 	@test "$$(grep -c '^FAIL ' $(BUDGETS_OUT)/late.log)" = 2 && grep -q '^FAIL bc_freq max: .* misses on u_chan5$$' \
 	  $(BUDGETS_OUT)/late.log || { cat $(BUDGETS_OUT)/late.log; echo "budgets-case: the late case failed otherwise" >&2; exit 1; }
 	@echo "budgets-case: the late case fails on bc_freq at u_chan5, as it should"
+
+	python3 scripts/budget_check.py $(BUDGETS_BIT) --measured tests/cases/budget_bit_clean --out $(BUDGETS_OUT)/bit_clean
+	@if python3 scripts/budget_check.py $(BUDGETS_BIT) --measured tests/cases/budget_bit_late --out $(BUDGETS_OUT)/bit_late \
+	  > $(BUDGETS_OUT)/bit_late.log; then echo "budgets-case: the late bit case passed" >&2; exit 1; fi
+	@test "$$(grep -c '^FAIL ' $(BUDGETS_OUT)/bit_late.log)" = 2 && grep -q '^FAIL bist_cmd\[13\] max: .* misses on u_chan6$$' \
+	  $(BUDGETS_OUT)/bit_late.log || { cat $(BUDGETS_OUT)/bit_late.log; echo "budgets-case: the late bit case failed otherwise" >&2; exit 1; }
+	@echo "budgets-case: the late bit case fails on bist_cmd[13] at u_chan6 within the bus's budget, as it should"

@@ -52,7 +52,8 @@ Main has moved on from release 1.0, and release 1.1 is not declared: no clean
   reset's minimum 20 ps, the ring reset's maximum 260 ps). The partition's stages
   are built against the former, tighter figures (`flow/sdc/cdr_channel.impl.sdc`),
   and sign-off holds it to the budgets. A configuration entry may give one bit of a
-  bus its own budget (`bist_cmd?13?`); none does now.
+  bus its own budget (`bist_cmd?13?`); none does now, and `make budgets-case` has
+  one such case of each outcome.
 - The partition's views carry its derates in their setup and hold arcs, transition
   limits on the data inputs and capacitance limits on the outputs, and the top's
   stages and sign-off read them as written (Port budgets, section Partition views).
@@ -252,7 +253,7 @@ and does not contain.
 | `make signoff` | both levels to GDS, `signoff run` at both levels (the partition's beside the top's flow), then the project's own checks side by side; each step's exit status goes to build/signoff/status/, and the target fails if any step failed or did not run |
 | `make handoff` | the hand-off views of both levels from their final databases into build/handoff/LEVEL/ (set HANDOFF_DIR to move it): GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF (ASAP7 has one extraction model), the SDC of each mode and the pin order; reruns no stage of the flow and is not part of CI |
 | `make chains scan-shift flat-timing targets ir-spread budgets` | the project's own checks: chain balance and structure over both levels, a scan shift simulation through every chain of each level and of the top with the partitions' netlists inside, flat timing across both levels, the targets that `signoff` does not measure, the top's IR drop with the partitions' current spread along their supply pins, and what the top delivers at each partition's pins against that partition's budgets (after `make signoff`, which runs them all) |
-| `make budgets-case` | the budget check on its two committed cases, one of which must fail |
+| `make budgets-case` | the budget check on its four committed cases, two with a bit's own budget, of which the two late ones must fail |
 | `python3 -m pytest tests` | the reference model's tests |
 | `python3 scripts/xcheck.py` | the four-state reset check in Icarus |
 | `python3 model/make_cases.py` | regenerates the vector cases |
