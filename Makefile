@@ -43,10 +43,10 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION ROUTED_CELL_RATIO MAX_ASPECT CORE_MARGIN 
   MACRO_KEEPOUT MACRO_GAP PINS_SOUTH PINS_NORTH PINS_WEST PINS_EAST PIN_BAND PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 PDN_SETTINGS := PDN_M5_PITCH PDN_M6_PITCH PDN_MACRO_M5_PITCH
 GLOBAL_SETTINGS := $(FLOORPLAN_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
-SCAN_SETTINGS := SCAN_CHAINS
+SCAN_SETTINGS := SCAN_CHAINS FIRST_CHAIN SCAN_LEGALIZE
 DETAIL_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 CTS_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUFFER SRAM_LEAD SRAM_TAP_DELAY HOLD_MARGIN
-ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN FILL_CELLS
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN FILL_CELLS DETAILED_ROUTE_ARGS
 FINAL_SETTINGS := FILL_CELLS
 stage_settings = $(foreach name,$($(2)_SETTINGS),$(name)='$($(1)_$(name))')
 
@@ -95,13 +95,13 @@ $(BUILD)/%/place/global.odb: $(BUILD)/%/place/global.md5
 	$(call settings,$*) $(call run,$(@D)/global.log,flow/place.tcl)
 
 # scan chains stitched by location
-$(BUILD)/%/scan/inputs.md5: $(BUILD)/%/place/global.odb flow/scan.tcl flow/scan_swap.tcl flow/load.tcl FORCE
+$(BUILD)/%/scan/inputs.md5: $(BUILD)/%/place/global.odb flow/scan.tcl flow/scan_order.tcl flow/scan_swap.tcl FORCE
 	$(call stamp,'$(call stage_settings,$*,SCAN)')
 
 $(BUILD)/%/scan/scan.odb: $(BUILD)/%/scan/inputs.md5
 	@echo "scan: $*"
-	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/place/global.odb CHAINS=$(@D)/chains.txt $(call settings,$*) \
-	$(call run,$(@D)/scan.log,flow/scan.tcl)
+	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/place/global.odb CHAINS=$(@D)/chains.txt SCAN_ORDER=flow/scan_order.tcl \
+	$(call settings,$*) $(call run,$(@D)/scan.log,flow/scan.tcl)
 	@grep '^scan:' $(@D)/scan.log
 
 $(BUILD)/%/place/detail.md5: $(BUILD)/%/scan/scan.odb flow/place.tcl flow/load.tcl flow/sdc/%.impl.sdc flow/sdc/%.func.sdc FORCE
@@ -124,14 +124,15 @@ $(BUILD)/%/cts/cts.odb: $(BUILD)/%/cts/inputs.md5
 	@cat $(@D)/report.txt
 
 # routing
-$(BUILD)/%/route/inputs.md5: $(BUILD)/%/cts/cts.odb flow/route.tcl flow/load.tcl flow/sdc/%.impl.sdc flow/sdc/%.func.sdc flow/sdc/%.shift.sdc \
+$(BUILD)/%/route/inputs.md5: $(BUILD)/%/cts/cts.odb flow/route.tcl flow/route_repair.tcl flow/load.tcl flow/sdc/%.impl.sdc flow/sdc/%.func.sdc flow/sdc/%.shift.sdc \
   flow/sdc/%.repair.sdc FORCE
 	$(call stamp,'$(call stage_settings,$*,ROUTE)')
 
 $(BUILD)/%/route/route.odb: $(BUILD)/%/route/inputs.md5
 	@echo "routing: $*"
 	@DESIGN=$* OUT_DIR=$(@D) INPUT_DB=$(BUILD)/$*/cts/cts.odb SDC=flow/sdc/$*.impl.sdc SHIFT_SDC=flow/sdc/$*.shift.sdc \
-	REPAIR_SDC=flow/sdc/$*.repair.sdc $(call settings,$*) $(call run,$(@D)/route.log,flow/route.tcl)
+	REPAIR_SDC=flow/sdc/$*.repair.sdc LOAD_TCL=flow/load.tcl ROUTE_REPAIR=flow/route_repair.tcl $(call settings,$*) \
+	$(call run,$(@D)/route.log,flow/route.tcl)
 	@cat $(@D)/report.txt
 
 # final database, netlist, parasitics, layout and views for the top

@@ -15,8 +15,9 @@ Scan
 Chains
 ~~~~~~
 
-Scan is inserted on the placed netlist of each level (``flow/scan.tcl`` in the
-partition, ``flow/top/scan.tcl`` at the top). Every DFFHQN is replaced by its
+Scan is inserted on the placed netlist of each level by ``flow/scan.tcl``, with
+the level's chain order in ``flow/scan_order.tcl`` for the partition and
+``flow/top/scan_order.tcl`` for the top. Every DFFHQN is replaced by its
 SDFH twin under the same name, with SE on ``scan_en``, and the chains are
 stitched by location. Each chain takes the ``clk_core`` flops first, then one
 lock-up latch, then the ``clk_ring`` flops, and ends at its ``scan_out``.

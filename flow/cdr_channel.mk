@@ -30,12 +30,16 @@ cdr_channel_PIN_LAYER_VERTICAL := M5
 cdr_channel_MIN_ROUTING_LAYER := M2
 cdr_channel_MAX_ROUTING_LAYER := M6
 cdr_channel_ROUTING_ADJUSTMENT := 0.25
+cdr_channel_DETAILED_ROUTE_ARGS :=
 # each threshold flavour needs its own fill
 cdr_channel_FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # placement
 cdr_channel_PLACE_DENSITY := 0.62
 cdr_channel_SCAN_CHAINS := 4
+cdr_channel_FIRST_CHAIN := 0
+# scan goes in on the global placement, ahead of legalization
+cdr_channel_SCAN_LEGALIZE := 0
 
 # clock tree and repair; the SRAMs take their clock SRAM_LEAD ps ahead of the
 # registers, through a buffer of about SRAM_TAP_DELAY ps

@@ -1,5 +1,5 @@
-# Routing
-source flow/load.tcl
+# Routing, antennas and fill
+source $::env(LOAD_TCL)
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -30,26 +30,12 @@ global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -congestion_
 estimate_parasitics -global_routing
 slack_line "global route"
 
-# repair on the routed estimate, functional, then hold under the shift constraints
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-read_sdc $::env(REPAIR_SDC)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-read_sdc $::env(SDC)
-unset_case_analysis [get_ports {scan_in[*]}]
-read_sdc $::env(SHIFT_SDC)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-read_sdc $::env(SDC)
-global_connect
-detailed_placement
-check_placement
-global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_repair.rpt
-estimate_parasitics -global_routing
-slack_line "global route, repaired"
+# repair on the routed estimate
+source $::env(ROUTE_REPAIR)
 
 # detailed route
-detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -output_maze $::env(OUT_DIR)/maze.log -verbose 1
+detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -output_maze $::env(OUT_DIR)/maze.log -verbose 1 \
+  {*}$::env(DETAILED_ROUTE_ARGS)
 
 # antennas
 # The ASAP7 technology LEF holds no antenna rule and the library no diode, so

@@ -30,6 +30,7 @@ export SLOW_CELL_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS
 # settings read by the stages
 TOP_SCAN_CHAINS := 2
 TOP_FIRST_CHAIN := 32
+TOP_SCAN_LEGALIZE := 1
 TOP_CTS_BUFFER := BUFx12_ASAP7_75t_L
 # useful skew: the broadcast registers' clock lead, ps
 TOP_BROADCAST_LEAD := 250
@@ -40,6 +41,9 @@ TOP_MIN_ROUTING_LAYER := M2
 TOP_MAX_ROUTING_LAYER := M7
 TOP_ROUTING_ADJUSTMENT := 0.25
 TOP_FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# The router's markers go out after every iteration, and it stops after 20: stuck at
+# 84 markers on M3, its stubborn-tiles passes grew to 22 GB.
+TOP_DETAILED_ROUTE_ARGS := -drc_report_iter_step 1 -droute_end_iter 20
 # ECO on the extracted layout: clock pin slew at SS that gets its own buffer (ps), and
 # the repairs' margins (ps)
 TOP_ECO_CLOCK_SLEW := 70
@@ -165,13 +169,15 @@ $(TOP_BUILD)/place/place.png: $(TOP_BUILD)/place/place.odb flow/top/image.tcl
 image-groyne_cdr: $(TOP_BUILD)/place/place.png
 
 # scan chains of the top's own flops
-$(TOP_BUILD)/scan/inputs.md5: $(TOP_BUILD)/place/place.odb flow/top/scan.tcl flow/scan_swap.tcl FORCE
-	$(call stamp,'$(call TOP_SETTINGS,TOP_SCAN_CHAINS TOP_FIRST_CHAIN)')
+SCAN_VARIABLES := TOP_SCAN_CHAINS TOP_FIRST_CHAIN TOP_SCAN_LEGALIZE
+
+$(TOP_BUILD)/scan/inputs.md5: $(TOP_BUILD)/place/place.odb flow/scan.tcl flow/top/scan_order.tcl flow/scan_swap.tcl FORCE
+	$(call stamp,'$(call TOP_SETTINGS,$(SCAN_VARIABLES))')
 
 $(TOP_BUILD)/scan/scan.odb: $(TOP_BUILD)/scan/inputs.md5
 	@echo "scan: groyne_cdr"
-	@INPUT_DB=$(TOP_BUILD)/place/place.odb OUT_DIR=$(@D) CHAINS=$(@D)/chains.txt \
-	$(call TOP_SETTINGS,TOP_SCAN_CHAINS TOP_FIRST_CHAIN) $(call top_run,$(@D)/scan.log,flow/top/scan.tcl)
+	@INPUT_DB=$(TOP_BUILD)/place/place.odb OUT_DIR=$(@D) CHAINS=$(@D)/chains.txt SCAN_ORDER=flow/top/scan_order.tcl \
+	$(call TOP_SETTINGS,$(SCAN_VARIABLES)) $(call top_run,$(@D)/scan.log,flow/scan.tcl)
 	@grep '^scan:' $(@D)/scan.log | tail -n 3
 
 scan-groyne_cdr: $(TOP_BUILD)/scan/scan.odb
@@ -192,16 +198,18 @@ $(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/cts/inputs.md5
 cts-groyne_cdr: $(TOP_BUILD)/cts/cts.odb
 
 # routing, antennas and fill
-ROUTE_VARIABLES := TOP_ROUTE_HOLD_MARGIN TOP_ECO_SAMPLE_HOLD_MARGIN TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_ROUTING_ADJUSTMENT TOP_FILL_CELLS
+ROUTE_VARIABLES := TOP_ROUTE_HOLD_MARGIN TOP_ECO_SAMPLE_HOLD_MARGIN TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_ROUTING_ADJUSTMENT TOP_FILL_CELLS \
+  TOP_DETAILED_ROUTE_ARGS
 
 $(TOP_BUILD)/route/inputs.md5: $(TOP_BUILD)/cts/cts.odb $(TOP_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/load.tcl \
-  flow/top/route.tcl flow/top/hold.tcl FORCE
+  flow/route.tcl flow/top/route_repair.tcl flow/top/hold.tcl FORCE
 	$(call stamp,'$(call TOP_SETTINGS,$(ROUTE_VARIABLES))')
 
 $(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.md5
 	@echo "routing: groyne_cdr"
 	@INPUT_DB=$(TOP_BUILD)/cts/cts.odb CHANNEL_LIBS='$(TOP_LIBS)' SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) OUT_DIR=$(@D) \
-	$(call TOP_SETTINGS,$(ROUTE_VARIABLES)) $(call top_run,$(@D)/route.log,flow/top/route.tcl)
+	LOAD_TCL=flow/top/load.tcl ROUTE_REPAIR=flow/top/route_repair.tcl $(call TOP_SETTINGS,$(ROUTE_VARIABLES)) \
+	$(call top_run,$(@D)/route.log,flow/route.tcl)
 	@cat $(@D)/report.txt
 
 route-groyne_cdr: $(TOP_BUILD)/route/route.odb

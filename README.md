@@ -81,8 +81,10 @@ Main has moved on from release 1.0, and release 1.1 is not declared: no clean
   over their slew limit.
 - The broadcast copies stand over the halves they feed and the BIST command's stage
   over the middle of the row, placed by query.
-- Synthesis and streaming are one script for both levels, and the scan stages
-  share their start.
+- Synthesis, scan, routing and streaming are one script each for both levels. The
+  level's chain order and its repair on the global route are in files of their own
+  (`flow/scan_order.tcl`, `flow/route_repair.tcl`, and their `flow/top/` twins),
+  and its other differences are settings in its make fragment.
 
 Where main stands (run records "Full run of 3e3db0a to the top's route, and the
 ECO's timing of its own edits" and "Trials t29 and t30: the threshold stage on the
