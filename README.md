@@ -84,7 +84,9 @@ Main has moved on from release 1.0, and release 1.1 is not declared: no clean
 - Synthesis, scan, routing and streaming are one script each for both levels. The
   level's chain order and its repair on the global route are in files of their own
   (`flow/scan_order.tcl`, `flow/route_repair.tcl`, and their `flow/top/` twins),
-  and its other differences are settings in its make fragment.
+  and its other differences are settings in its make fragment. On the inputs of
+  the clean run of 45b72a4, the shared scripts wrote both levels' scan and route
+  databases byte for byte as that run's former scripts did.
 
 Where main stands (run records "Full run of 3e3db0a to the top's route, and the
 ECO's timing of its own edits" and "Trials t29 and t30: the threshold stage on the
