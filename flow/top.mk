@@ -21,7 +21,7 @@ TOP_BUILD := $(BUILD)/groyne_cdr
 TOP_RTL := rtl/cdr_pkg.sv $(filter-out rtl/cdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 TOP_SDC := flow/sdc/groyne_cdr.func.sdc
-TOP_SHIFT_SDC := flow/sdc/groyne_cdr.shift.sdc
+TOP_SHIFT_SDC := flow/sdc/groyne_cdr.shift.impl.sdc
 
 # libraries for OpenROAD
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SITE TAP_CELL RC_TCL TRACKS_TCL DONT_USE
