@@ -12,12 +12,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # crossing bound would cut the 10 ns shift budget to 888.89 ps and skip the latches' hold.
 # Only the chains shift: with scan_en high every scan flop takes its scan input, and
 # nothing that a flop captures at D reaches a chain, so the crossings into the flops'
-# D pins keep no hold check in shift. The top's crossings all run from clk_core to
-# clk_ring, and the lock-up latches' crossings stay timed. The scan shift simulation
-# through every chain covers the shift itself. The exception names the D pins of the
-# clk_ring registers as its endpoints: the same paths as '-through' the D pins of every
-# register '-to' clk_ring, which flat timing across both levels had not finished in 30
-# minutes, where this form took 24.
+# D pins keep no hold check in shift. The lock-up latches' crossings stay timed. The
+# scan shift simulation through every chain covers the shift itself. The exception
+# names the D pins of the clk_ring registers as its endpoints: the same paths as
+# '-through' the D pins of every register '-to' clk_ring, which flat timing across both
+# levels had not finished in 30 minutes, where this form took 24.
 set data_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk_ring] -filter "lib_pin_name == D"]
 set_false_path -hold -from [get_clocks clk_core] -to $data_pins
 # The partitions' crossings also run from clk_ring into the D pins of clk_core registers
@@ -26,7 +25,9 @@ set_false_path -hold -from [get_clocks clk_core] -to $data_pins
 # stages ahead of the partitions' clk_core pins, flat timing of trial t29 read hold
 # -34.1 ps at FF on 462 of them in shift (u_chan7/u_regs.u_config.launch_config_q[28]
 # to u_chan7/cfg_offset[12], D), which no flop captures while scan_en is high. The top's
-# own registers have no such crossing, so this exception names no top-level path.
+# own configuration registers take the same crossing from u_regs (89 endpoints, such as
+# cfg_delay[3]), and the flow's stages still repair their hold in shift
+# (groyne_cdr.shift.impl.sdc).
 set core_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk_core] -filter "lib_pin_name == D"]
 set_false_path -hold -from [get_clocks clk_ring] -to $core_data_pins
 
