@@ -299,15 +299,15 @@ The four budgets changed since (``rst_core_sync_n``, ``edge_out``, ``tie_rec``,
 ``bist_err``) and the ring reset's maximum, since raised from 200 to 260 ps after
 trial t29 delivered 205.4 ps at ``u_chan7``, are met by the partition's layout, which
 was built against the former figures (``flow/sdc/cdr_channel.impl.sdc``). The
-partition pins' figures below are ``make budgets`` on trial t30, the top of
-5eb41ec's flow on the route of run t26, against partition p17, read with these
-budgets: every group passes at both ends in all eight copies, the least margins
+figures below are from the release run of 044b517: ``make budgets`` on the top t33
+against the partition p19, and the top's own ports from t33's sign-off. Every
+partition pin group passes at both ends in all eight copies, the least margins
 +2.4 ps on the samples' maximum and +6.9 ps on ``ring_out``'s minimum, both at
 ``u_chan1``. The partition's slack is its own session's worst pin of the group
-against the budget. No release run has yet read them (run record "Trials t29 and
-t30: the threshold stage on the routed clock").
+against the budget (run record "Release run of 044b517"). Trial t30 read the same
+figures.
 
-.. list-table:: Budgets and both levels against them (ps; partition pins: trial t30 and partition p17, the top's ports: run t21)
+.. list-table:: Budgets and both levels against them (ps; release run of 044b517, top t33 and partition p19)
    :header-rows: 1
    :widths: 22 10 10 26 16 16
 
@@ -394,30 +394,30 @@ t30: the threshold stage on the routed clock").
      - 5000 / 0
      - the tester's 4 ns and up to 1 ns across the top
      - not checked
-     - +520.9 / +3.1 (release 1.0)
+     - +518.3 / +7.7
    * - top ``smp_*``
      - in, clk_core
      - 400 / 0
      - specification (the demultiplexer is adjacent)
-     - slack -68.0 / +13.6, through the views
+     - slack +5.8 / +6.9, through the views
      - 
    * - top ``tie_*``
      - out, clk_core
      - 445 / 0
      - specification (the memory controller sits across the die)
-     - slack +238.1 / +9.3
+     - slack +235.5 / +20.3
      - 
    * - top ``ring_*``, ``bist_done``, ``bist_fail``, ``scan_out``
      - both, clk_ring
      - 1600 / 0
      - specification (the control processor's ring), ``scan_out`` in ``signoff/groyne_cdr.toml``
-     - slack in +1384.0 / +25.8, out +1474.7 / +412.1, ``bist_done`` +2242.9 / +49.5
+     - slack in +1353.3 / +29.5, out +1400.1 / +407.6, ``scan_out`` +1489.5 / +51.4, ``bist_done`` and ``bist_fail`` +2230.8 / +52.0
      - 
    * - top ``rst_core_n``, ``rst_ring_n``
      - in, none
      - 888.89 into the synchronizer
      - asynchronous, bounded to a core period
-     - slack +811.1
+     - slack +818.2
      - 
    * - top, every port in shift
      - both, both clocks

@@ -124,3 +124,9 @@ t27,groyne_cdr,4,eco,,-5.4,-13.0,0.6,,,222452,
 t28,groyne_cdr,4,eco,,-14.3,-47.7,0.3,,,222452,
 t29,groyne_cdr,4,final,29374,-11.7,-11.7,6.9,,0,222452,3741.3
 t30,groyne_cdr,4,final,29376,5.8,0.0,6.9,,0,222452,3741.5
+p18,cdr_channel,4,final,40127,12.7,0.0,7.7,,0,19316,5380
+t31,groyne_cdr,4,route,,-47.3,-2943.6,-0.8,0.00,0,222452,
+t31,groyne_cdr,4,eco,,-28.5,-136.0,0.0,,,222452,
+t32,groyne_cdr,4,final,,4.2,0.0,6.9,,,222452,
+p19,cdr_channel,4,final,40127,12.7,0.0,7.7,,0,19316,5380
+t33,groyne_cdr,4,final,29376,5.8,0.0,6.9,,0,222452,3741.5

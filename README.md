@@ -12,37 +12,58 @@ filters the broadcast phase through its own jitter-transfer FIR and emits one
 
 <img src="runs/layout-groyne_cdr.png" alt="routed top" width="720">
 
-The routed top (run t20): eight partitions in a row, the top's logic in the strip
-along the north edge, and the PLL keep-out in the northeast corner. The routed
-partition (run p7, the same layout as p4) is in `runs/layout-cdr_channel.png`.
+The routed top of release 1.1 (run t33): eight partitions in a row, the top's logic
+in the strip along the north edge, and the PLL keep-out in the northeast corner. The
+routed partition (run p19, the same layout as p15 and p17) is in
+`runs/layout-cdr_channel.png`.
 
-**Release 1.0 is commit 032d70b.** A `make signoff` of a clean checkout of 032d70b,
+**Release 1.1 is commit 044b517.** A `make signoff` of a clean checkout of 044b517,
 with an empty build folder and nothing changed while it ran, gave every figure below
-(the run record "Release run of 032d70b"). Its verdicts are:
+(the run record "Release run of 044b517"). Its verdicts are:
 
-- **Partition `cdr_channel` (run p7): SIGNOFF PASS**, 29 checks passed. Die 103.68 x
-  198.72 um, 52.1% utilization.
-- **Top `groyne_cdr` (run t20): SIGNOFF OPEN, not signed off.** 29 checks passed,
-  among them slack in every mode and corner (setup +4.4 ps at SS, hold +1.1 ps at
-  FF), clocks, electrical (worst slew 0.3005 ns against 0.32 ns), DRC (0 markers), LVS
-  and the levels check. The one open item is the top's IR share as the sign-off tool
-  reads it, 4.11% on VDD and 4.21% on VSS against 2.5%. It stands as a `tool:` row in
-  `signoff/pending`, because the tool's solver feeds each partition's whole current in
-  at one node at the partition's centre. With the current spread along the
-  partitions' pins, the same solver reads 1.40% on VDD and 2.23% on VSS, which pass
+- **Partition `cdr_channel` (run p19): SIGNOFF PASS**, 29 checks passed. Die 103.68 x
+  198.72 um, 52.3% utilization, 37,838 cells placed, 70.79 mW on the workload at TT,
+  IR 0.445% on VDD and 0.433% on VSS, DRC 0 markers, LVS clean.
+- **Top `groyne_cdr` (run t33): SIGNOFF OPEN, not signed off.** 29 checks passed,
+  among them slack in every mode and corner, clocks, electrical, DRC (0 markers),
+  LVS and the levels check. Die 964.66 x 233.28 um, 75.8% utilization, 29,376 cells
+  placed, 578.36 mW on the workload at TT, of which 566.32 mW in the partitions. The
+  one open item is the top's IR share as the sign-off tool reads it, 4.09% on VDD
+  and 4.21% on VSS against 2.5%. It stands as a `tool:` row in `signoff/pending`,
+  because the tool's solver feeds each partition's whole current in at one node at
+  the partition's centre. With the current spread along the partitions' pins, the
+  same solver reads 1.39% on VDD and 2.35% on VSS, which pass
   (`scripts/ir_spread.py`).
 
-The project's own checks in the same run all passed. These are the chain check, the
-scan shift simulation (also through the final top netlist with the final partition
-netlists inside), flat timing across both levels in every mode (setup +4.4 ps at SS,
-hold +1.1 ps at FF), the targets, the four-state reset check and the IR spread
-check. `make signoff` exited with status 0 after 2 hours 44 minutes. The top is not
-signed off, so `signoff run --release` was not run.
+| Slack (ps) | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
+|---|---|---|---|---|---|---|
+| Partition, func and bist | +12.9 | +59.2 | +84.6 | +16.5 | +13.6 | +7.7 |
+| Partition, shift | +518.3 | +634.7 | +697.3 | +24.8 | +13.6 | +7.7 |
+| Top, func and bist | +5.8 | +147.1 | +226.7 | +38.0 | +21.3 | +6.9 |
+| Top, shift | +818.2 | +841.8 | +853.3 | +38.0 | +21.3 | +6.9 |
+| Flat, func and bist | +7.0 | not run | +237.9 | +24.9 | not run | +7.7 |
+| Flat, shift | +818.2 | not run | +853.3 | +24.9 | not run | +7.7 |
 
-## Main since release 1.0
+Flat timing (`scripts/flat_timing.py`) reads both levels' netlists and parasitics
+together, at SS and FF only. The project's own checks in the same run
+all passed: the chain check, the scan shift simulation (also through the final top
+netlist with the final partition netlists inside), flat timing, the targets, the
+four-state reset check, the IR spread check and the budget check. The budget check
+found every partition pin group within its budget in all eight copies, with the
+least margins +2.4 ps on the samples' maximum and +6.9 ps on `ring_out`'s minimum,
+both at `u_chan1` (Port budgets, section Budget table). `make handoff` then packed
+both levels from the same build. The top is not signed off, so `signoff run
+--release` was not run.
 
-Main has moved on from release 1.0, and release 1.1 is not declared: no clean
-`make signoff` of main's flow has run since these changes. The changes:
+Two routes of the top from the same inputs at eight threads wrote the same
+databases: the release run's and the trial t32's, built beside it from the inputs
+of an earlier clean run, agree byte for byte from the route to the final database
+(the run record "Clean run of 45b72a4: the top's ECO overflowed under u_chan7").
+
+Release 1.0 (commit 032d70b) is described in the run record "Release run of
+032d70b".
+
+## Since release 1.0
 
 - The partition's port budgets are derived from what the routed top delivers at
   each copy's pins, counted in the partition's own frame, and `make budgets`, one of
@@ -67,9 +88,10 @@ Main has moved on from release 1.0, and release 1.1 is not declared: no clean
   (`flow/top/extraction.tcl`). The threshold stage checks the kept arrival and the
   partitions' stages again on the routed extraction and takes stages out where
   they came out late, and gives a register up to two clock delay cells.
-- In shift, hold is no longer timed from `clk_ring` into the D pins of `clk_core`
-  registers, which no flop captures while `scan_en` is high
-  (`flow/sdc/groyne_cdr.shift.sdc`).
+- In shift, sign-off no longer times hold from `clk_ring` into the D pins of
+  `clk_core` registers, which no flop captures while `scan_en` is high
+  (`flow/sdc/groyne_cdr.shift.sdc`). The top's stages still repair those paths
+  (`flow/sdc/groyne_cdr.shift.impl.sdc`).
 - `optimize_mirroring` is gone from both levels' tree stages. It gave two results
   from the same inputs at the top (the run record "Top: two outcomes from the same
   inputs, traced to mirroring after the clock tree") and in the partition (the run
@@ -88,114 +110,83 @@ Main has moved on from release 1.0, and release 1.1 is not declared: no clean
   the clean run of 45b72a4, the shared scripts wrote both levels' scan and route
   databases byte for byte as that run's former scripts did.
 
-Where main stands (run records "Full run of 3e3db0a to the top's route, and the
-ECO's timing of its own edits" and "Trials t29 and t30: the threshold stage on the
-routed clock"):
-
-- **Full run of 3e3db0a**, stopped at the start of the top's ECO for the flow below:
-  the partition (p17) came out identical to trial p15 and signed off (**SIGNOFF
-  PASS**, 29 checks passed, setup +12.9 ps at SS, hold +7.7 ps at FF, 70.79 mW).
-  A second checkout routed the same top databases beside it at eight threads, and
-  both routes wrote the same global and detailed route databases (t26).
-- **Top trial t30** (5eb41ec's ECO and threshold stages on t26's route, with p17):
-  slack passed in every mode and corner, setup +5.8 ps at SS and hold +6.9 ps at
-  FF, with clocks, electrical, DRC (0 markers) and LVS; IR stays open on its
-  `tool:` row (4.09% on VDD, 4.21% on VSS; `scripts/ir_spread.py` 1.39% and
-  2.35%). With this commit's budgets and shift constraints, `make budgets` passed
-  in all eight copies at both ends (least margins +2.4 ps on the samples' maximum,
-  +6.9 ps on `ring_out`'s minimum) and flat timing passed in every mode (setup
-  +7.0 ps at SS, hold +7.7 ps at FF). Signed off again with this commit's
-  constraints and pending list: **SIGNOFF OPEN**, 28 checks passed, open on the IR
-  `tool:` row alone. 29,376 cells, 578.36 mW, cell area 3741.5 um2; the record
-  (`runs/signoff.csv`) was renewed from that sign-off. t30 is a trial, not a
-  release run: its route came from 3e3db0a's run and its stages before the
-  threshold stage from a77f0a2.
-
-Next: a clean `make signoff` of main, which is the release run if it repeats t30,
-then `make handoff` and `signoff run --release`.
+Main after 044b517 changes only documents, comments and the wording of the IR row in
+`signoff/pending`.
 
 ## Targets and results
 
-Partition figures are from run p7 and the top's from run t20, both from the clean
-`make signoff` of release commit 032d70b.
+Partition figures are from run p19 and the top's from run t33, both from the clean
+`make signoff` of release commit 044b517.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, clk_core 888.89 ps at SS, 5% OCV, 27 ps | no negative slack | partition +64.1 ps (func and bist), +520.9 ps (shift); top +4.4 ps (func and bist), +821.2 ps (shift) | signoff, p7; signoff, t20 |
-| Hold at FF, 8 ps | no negative slack | partition +3.1 ps (every mode); top +1.1 ps (every mode) | signoff, p7; signoff, t20 |
-| Flat timing across both levels | no negative slack | setup +4.4 ps at SS, hold +1.1 ps at FF (func and bist); shift setup +821.2 ps, hold +1.1 ps | scripts/flat_timing.py on p7 and t20 |
+| Setup, clk_core 888.89 ps at SS, 5% OCV, 27 ps | no negative slack | partition +12.9 ps (func and bist), +518.3 ps (shift); top +5.8 ps (func and bist), +818.2 ps (shift) | signoff, p19; signoff, t33 |
+| Hold at FF, 8 ps | no negative slack | partition +7.7 ps (every mode); top +6.9 ps (every mode) | signoff, p19; signoff, t33 |
+| Flat timing across both levels | no negative slack | setup +7.0 ps at SS, hold +7.7 ps at FF (func and bist); shift setup +818.2 ps, hold +7.7 ps | scripts/flat_timing.py on p19 and t33 |
 | Throughput | 1 block and 4 edges a channel a cycle | 1.0 and 4.0 | bench run workload |
-| Phase broadcast | at most 12 cycles, equal in all channels | 11 register stages from every partition to every partition | scripts/targets.py on t20; bench run lanes |
+| Phase broadcast | at most 12 cycles, equal in all channels | 11 register stages from every partition to every partition | scripts/targets.py on t33; bench run lanes |
 | BIST run | under 40,000 cycles | 10,273 cycles; a fault in each macro type is reported with its partition and macro, also on the final netlists | bench runs bist, bist_stuck, bist_addr; signoff gatesim |
-| Partition cells | about 26,000 (TAPS 4 to 12) | 35,501 synthesized, 37,210 placed with TAPS 4 | p7 |
-| Top cells | about 14,500 | 17,792 synthesized, 31,341 placed | t20 |
-| Partition outline | rectangle, at most 2:1, 53% | 103.68 x 198.72 um die (1.92:1), 52.1% | p7; scripts/targets.py |
+| Partition cells | about 26,000 (TAPS 4 to 12) | 35,501 synthesized, 37,838 placed with TAPS 4 | p19 |
+| Top cells | about 14,500 | 17,792 synthesized, 29,376 placed | t33 |
+| Partition outline | rectangle, at most 2:1, 53% | 103.68 x 198.72 um die (1.92:1), 52.3% | p19; scripts/targets.py |
 | Channels between partitions | at most 12 um | 8.64 um | scripts/targets.py |
 | Keep-out | 55 x 55 um at the northeast corner, every layer | free of cells, rows, pins, supply and wires | scripts/targets.py |
 | Routing and power layers | partition M1 to M6; top signals M1 to M7, power on M8 and M9 | partition M1 to M6; top signals M1 to M7 (routed from M2, M1 for pin access), straps on M8 and M9, rails on M1 and M2 | scripts/targets.py |
-| Clock slew and port skew | 60 ps at TT; 5% of the period or 30 ps | partition 18.5 ps; top 45.3 ps; port skew met at both levels | signoff, p7; signoff, t20 |
-| Slew and capacitance | Liberty's limits | partition met; top met, worst 0.3005 ns at SS | signoff, p7; signoff, t20 |
+| Clock slew and port skew | 60 ps at TT; 5% of the period or 30 ps | partition 20.6 ps; top 34.3 ps; port skew met at both levels | signoff, p19; signoff, t33 |
+| Slew and capacitance | Liberty's limits | partition met, worst 0.307 ns at SS; top met, worst 44.6 ps against the views' 50 ps at a partition's sample pin at SS | signoff, p19; signoff, t33 |
 | Scan chains | 4 a partition, 2 at the top, within 10% | 34 chains of 1,301 to 1,353 flops (ratio 1.040), each shifted in simulation, also through the final top netlist with the partitions' final netlists inside | scripts/chains.py, scripts/scan_shift.py |
-| Static IR drop | 0.5% in the partition, 2.5% at the top, 3% together | partition 0.454% on VDD, 0.451% on VSS; top 4.11% and 4.21% as the tool reads it (open, `tool:`), 1.40% and 2.23% with the partitions' current spread along their pins, 2.68% together on VSS | signoff, p7; signoff, t20; scripts/ir_spread.py on t20 |
-| Coverage | 90% of lines and branches | partition 100% lines, 99.5% branches; top 99.9% lines, 99.2% branches | signoff coverage |
+| Static IR drop | 0.5% in the partition, 2.5% at the top, 3% together | partition 0.445% on VDD, 0.433% on VSS; top 4.09% and 4.21% as the tool reads it (open, `tool:`), 1.39% and 2.35% with the partitions' current spread along their pins, 2.78% as the sum of both levels on VSS | signoff, p19; signoff, t33; scripts/ir_spread.py on t33 |
+| Coverage | 90% of lines and branches | partition 100% lines, 99.5% branches; top 99.9% lines, 99.2% branches | signoff coverage, p19 and t33 |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 of 30, 20 of 20 in control; top 29 of 30, 20 of 20 in control | signoff mutants |
-| DRC and LVS | clean | partition clean; top clean | signoff, p7; signoff, t20 |
-| Power | | partition 70.76 mW on the workload at TT; top 578.3 mW, of which 566.1 mW in the eight partitions | signoff, p7; signoff, t20 |
+| DRC and LVS | clean | partition clean; top clean | signoff, p19; signoff, t33 |
+| Power | | partition 70.79 mW on the workload at TT; top 578.4 mW, of which 566.3 mW in the eight partitions | signoff, p19; signoff, t33 |
 
 The partition holds more cells than planned: the FIR correction alone is about
 2,000 cells a tap, and four taps are the fewest the specification allows.
 
-## Known weaknesses of release 1.0
+## Known weaknesses of release 1.1
 
-- The top's clock tree is balanced on placement estimates, which the extraction moves
-  by up to 130 ps branch by branch (the run record "Top: broadcast register copies,
-  record-register leaves and the clock estimate"). The partitions' `clk_ring` pins
-  arrive 261 to 283 ps after their `clk_core` pins at SS in t20. Shift no longer checks the
-  crossings into D pins, so this costs no timing check, but a capture must pulse one
-  clock at a time.
-- The partition's timing views carry no transition limit and time their input pins
-  from an ideal edge, without the partition's derates. The top covers both in its
-  ECO stage, with an 80 ps limit at the partitions' data pins in run-time copies of the
-  views and 60 ps more setup margin on paths into them, and flat timing then passes;
-  the views themselves still leave both out (the run record "Top: the ECO stage's
-  estimates, a slew limit on the partitions' pins, threshold swaps, and flat timing's
-  port reference").
-- The ECO stage's repairs time rebuilt nets on placement estimates, and its detailed
-  route stops on a pin without an access point (DRT-1231 on
-  `u_bist_ctrl.signature[4][10]_reg/SE` in t17 to t20), after which its retry
-  reroutes some 20,000 nets, nearly the whole strip, after the repairs have been timed.
-  The threshold stage then repairs slew and hold on the extracted wires and swaps
-  thresholds for setup. What the estimates of its own few rebuilt nets miss is left,
-  so its 5 ps hold margin came out as 1.1 ps in t20 (and in the trial t18c). The
-  release's top margins are thin for that reason: setup +4.4 ps and hold +1.1 ps.
-- The top's detailed route at eight threads does not repeat exactly. From the same
-  inputs, t17 and t19 routed one way (setup -20.4 ps at SS once routed, retry over
-  20,299 nets) and t18 and t20 the other (-18.5 ps, retry over 20,177 nets, a hold
-  miss of -11.0 ps at FF before the threshold stage's repair). The two outcomes end
-  at setup +5.6 and +4.4 ps and hold +10.1 and +1.1 ps at sign-off, so another `make
-  signoff` can move the top's figures by a few ps.
-- The top delivers three of the partition's input budgets late, counted from the
-  top's mean clock (`make pin-arrival` of release 1.0). The samples
-  arrive 95.4 ps, the broadcast 100.8 ps and the BIST command 22.3 ps after the
-  partition's maximum at SS, and the broadcast, BIST command and resets earlier than
-  the partition's minimum at FF. Every interface still meets end to end, in the top's
-  timing through the views and in flat timing, because the partition's own slack takes
-  up the difference. Neither level can sign off its budgets alone.
+- The top's margins are thin: setup +5.8 ps at SS and hold +6.9 ps at FF at
+  sign-off, and +2.4 ps on the samples' budget at `u_chan1` in the budget check.
+  The threshold stage's swaps aim at 5 ps of setup and 5 ps of hold (with the views'
+  extra 5 ps on the partitions' pins), and sign-off read what they left.
+- The top's clock tree is balanced on placement estimates, and the ECO then edits
+  it on the extraction. Its estimate of the long cut wire ahead of the broadcast
+  clone is optimistic (t29 and t33: 971.9 ps once routed against 810.0 ps before the
+  cut), and the threshold stage only takes stages out, ten of them in t33. `u_chan5`
+  gets fewer clock stages than its samples ask for, because its outputs have only
+  10.4 ps of setup left after three (ECO report of t33).
+- The flow's stages read tighter constraints than sign-off does. The partition is
+  built against four budgets at their former figures (`flow/sdc/cdr_channel.impl.sdc`),
+  and the top's stages still repair hold in shift from `clk_ring` into the D pins of
+  `clk_core` registers (`flow/sdc/groyne_cdr.shift.impl.sdc`), which sign-off no
+  longer times. Built against the sign-off shift file, the top's tree and route came
+  out otherwise and the ECO overflowed (the run record "Clean run of 45b72a4: the
+  top's ECO overflowed under u_chan7"), so the release depends on the stricter file.
+- The partitions' `clk_ring` pins arrive 261 to 283 ps after their `clk_core` pins at
+  SS (t20). Shift does not check the crossings into D pins, so this costs no timing
+  check, but a capture must pulse one clock at a time.
+- The route repeats at a pinned eight threads on this machine (t26 twice, t32 and
+  t33), which is all that was tried. Both levels' placement stages still call
+  `optimize_mirroring`, which gave two results from the same inputs in the tree
+  stages before it was taken out there.
 - The partitions' test inputs (`test_mode`, `scan_en`, `scan_in`) are constants under
-  case analysis in every mode of the top's constraints, and the views give their pins
-  no transition limit, so sign-off does not judge their slew. Until the threshold
-  stage's slew repair lifted the case analysis, no repair had buffered their nets: t18
-  read up to 3.66 ns at `u_chan7/test_mode`.
-- The placer keeps the broadcast stage's two copies near the middle of the row
-  (t10 to t20: x = 265 to 469 um and 378 to 518 um) rather than over the halves they feed,
-  so the end partitions get the least slack on the broadcast.
+  case analysis in every mode of the top's constraints, so sign-off does not judge
+  their slew. The threshold stage's slew repair lifts the case analysis and buffers
+  them, and nothing else checks them.
+- The budget check's proposal table has no partition slack for a bit with a budget
+  of its own, because the partition's session reports slack by bus.
+  `flow/top/vt.tcl` keeps its own copy of the worst-slack query of
+  `flow/top/clock_eco.tcl`.
 - The lanes test compares the partitions' records in test mode only from the 17th
   cycle after `test_mode` rises, because the collars' bypass registers have no reset
-  (the run record "Partition gate-level simulation: three bench faults"). The first 16 cycles are not compared.
+  (the run record "Partition gate-level simulation: three bench faults"). The first
+  16 cycles are not compared.
 - The partition's DRC takes the SRAMs as their LEF pins, which merge with vias on the
   macros' supply bars, while the top's DRC reads the partition's GDS, where the SRAM
   cells are empty. A via that needs the pin to pass shows only at the top
-  (the run record "Partition: closer M6 straps for the IR share, and why the partition's DRC missed M4.W.3"). The partition keeps the via kind that both
+  (the run record "Partition: closer M6 straps for the IR share, and why the
+  partition's DRC missed M4.W.3"). The partition keeps the via kind that both
   levels pass.
 - The scan shift simulation delays flop outputs by 10 ps to keep the top's tree depth
   from racing in a zero-delay run, so it checks connectivity, not shift timing.
