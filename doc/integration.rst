@@ -2,9 +2,9 @@ Integration notes
 =================
 
 groyne-cdr is delivered as one hard macro, ``groyne_cdr``, that contains its
-eight ``cdr_channel`` partitions. The figures here come from the release run,
-partition run p7 and top run t20 (Release run of 032d70b). The partition is
-signed off and the top is not (section Sign-off).
+eight ``cdr_channel`` partitions. The figures here come from the release run of
+release 1.1, partition run p19 and top run t33 (Release run of 044b517). The
+partition is signed off and the top is not (section Sign-off).
 
 Pins and edges
 --------------
@@ -61,7 +61,7 @@ therefore be clocked so that their edges arrive at that mean. The constraints
 model each clock's driver as a BUFx2, and the arrivals count from an ideal edge
 at its input.
 
-.. list-table:: Mean clock arrival over the top's registers, sign-off of run t20 (ps)
+.. list-table:: Mean clock arrival over the top's registers, sign-off of run t33 (ps)
    :header-rows: 1
 
    * - Clock
@@ -69,20 +69,20 @@ at its input.
      - TT
      - FF
    * - ``clk_core``
-     - 807.0
-     - 620.1
-     - 511.1
+     - 848.9
+     - 657.3
+     - 544.5
    * - ``clk_ring``
-     - 935.3
-     - 729.7
-     - 608.1
+     - 942.8
+     - 738.1
+     - 617.0
 
 Sign-off also holds the registers on port paths within 5% of the period of the
-mean. In run t20 the 513 ``clk_core`` port registers keep within 33.1 ps of it
-at SS (``tie_data[511]`` earliest), 30.0 ps at TT and 27.8 ps at FF, against
+mean. In run t33 the 513 ``clk_core`` port registers keep within 27.5 ps of it
+at SS (``tie_data[364]`` earliest), 25.0 ps at TT and 23.6 ps at FF, against
 44.4 ps, because the record registers are clocked from one leaf over each
-partition. The 190 ``clk_ring`` port registers keep within 46.8 ps at SS,
-against the ring's 200 ps.
+partition and the ECO delays the early leaves. The 190 ``clk_ring`` port
+registers keep within 72.8 ps at SS, against the ring's 200 ps.
 
 Resets
 ------
@@ -136,12 +136,12 @@ top's from the bumps with each partition's current drawn through those pins.
      - Power
      - Run
    * - one partition
-     - 70.76 mW
-     - p7
+     - 70.79 mW
+     - p19
    * - top, whole macro
-     - 578.3 mW, of which 566.1 mW in the eight partitions (about 0.83 A at
+     - 578.4 mW, of which 566.3 mW in the eight partitions (about 0.83 A at
        0.7 V)
-     - t20
+     - t33
 
 These are estimates. The activity comes from a simulation without cell delays,
 so glitch power is left out, and the SRAMs' power comes only from their
@@ -157,39 +157,39 @@ Port timing
    * - Ports
      - Budget (from the mean clock arrival)
      - Reason
-     - Run t20, setup / hold
+     - Run t33, setup / hold
    * - ``smp_*``
      - input delay 400 ps, hold 0 ps
      - the demultiplexer is adjacent
-     - +46.7 / +25.8 ps
+     - +5.8 / +6.9 ps
    * - ``tie_*``
      - output delay 445 ps, hold 0 ps
      - the memory controller sits across the die
-     - +165.6 / +18.5 ps
+     - +235.5 / +20.3 ps
    * - ``ring_*``
      - 1.6 ns on ``clk_ring``
      - the control processor's register ring
-     - in +1374.2 / +26.2 ps, out +1421.6 / +414.8 ps
+     - in +1353.3 / +29.5 ps, out +1400.1 / +407.6 ps
    * - ``bist_done``, ``bist_fail``
      - 1.6 ns on ``clk_ring``
      - registered on ``clk_ring`` like the ring
-     - +2238.0 / +50.3 ps
+     - +2230.8 / +52.0 ps
    * - ``scan_out`` outside shift
      - 1.6 ns on ``clk_ring``
      - each shows a ring-domain flop
-     - +1473.8 / +55.5 ps
+     - +1489.5 / +51.4 ps
    * - ``rst_core_n``, ``rst_ring_n``
      - one ``clk_core`` period into the synchronizer
      - asynchronous
-     - +821.2 ps
+     - +818.2 ps
    * - every port in scan shift
      - 4 ns at 10 ns
      - tester timing
-     - ``scan_in`` +4844.8 / +35.2 ps, ``scan_out`` +4939.2 / +147.5 ps
+     - ``scan_in`` +4884.3 / +11.5 ps, ``scan_out`` +4991.2 / +119.2 ps
 
 Setup is read at SS and hold at FF, in the functional mode, from sign-off's
 list of timed endpoints. The samples are timed through to the partitions' pin
-registers, and their worst setup path ends in ``u_chan7``. The partitions' own
+registers, and their worst setup path ends in ``u_chan5``. The partitions' own
 budgets are derived from the top floorplan in Port budgets, which also gives
 the figures at every partition pin.
 
@@ -208,41 +208,43 @@ exist yet.
 Sign-off
 --------
 
-The figures here are from the clean ``make signoff`` of release commit 032d70b
-(runs p7 and t20).
+The figures here are from the clean ``make signoff`` of release commit 044b517
+(runs p19 and t33).
 
-The partition is signed off. The sign-off of run p7 ends SIGNOFF PASS, with
+The partition is signed off. The sign-off of run p19 ends SIGNOFF PASS, with
 29 checks passed and the rest not applicable. Its IR drop meets the share of
-0.5% (0.454% on VDD and 0.451% on VSS), and its timing meets every mode and
-corner (setup +64.1 ps at SS, hold +3.1 ps at FF).
+0.5% (0.445% on VDD and 0.433% on VSS), and its timing meets every mode and
+corner (setup +12.9 ps at SS, hold +7.7 ps at FF).
 
-The top is not signed off. The sign-off of run t20 ends SIGNOFF OPEN. It passes
-29 checks, among them slack in every mode and corner (setup +4.4 ps at SS, hold
-+1.1 ps at FF), clocks (clock slew 45.3 ps at TT, port skew), electrical (worst
-slew 0.3005 ns against 0.32 ns at SS), DRC, LVS, equivalence, crossings, gate-level
-simulation, coverage, mutants and the levels check, which finds the partition
-signed off. The open item stands with its figures in ``signoff/pending``.
+The top is not signed off. The sign-off of run t33 ends SIGNOFF OPEN. It passes
+29 checks, among them slack in every mode and corner (setup +5.8 ps at SS, hold
++6.9 ps at FF), clocks (clock slew 34.3 ps at TT, port skew), electrical (worst
+slew 44.6 ps against the partition views' 50 ps at SS), DRC, LVS, equivalence,
+crossings, gate-level simulation, coverage, mutants and the levels check, which
+finds the partition signed off. The open item stands with its figures in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Item
-     - State in run t20
+     - State in run t33
    * - top IR drop
-     - 4.11% on VDD at ``u_chan4`` and 4.21% on VSS at ``u_chan2`` against
+     - 4.09% on VDD at ``u_chan4`` and 4.21% on VSS at ``u_chan2`` against
        2.5%, with each partition's whole current entering at one node at its
        centre, a limit of the sign-off tool's solver. With the current spread
-       along the pins, 1.40% on VDD and 2.23% on VSS, which passes
+       along the pins, 1.39% on VDD and 2.35% on VSS, which passes
        (``scripts/ir_spread.py``).
 
-Flat timing, a project check, passes in every mode with setup +4.4 ps at SS and
-hold +1.1 ps at FF in func and bist, and setup +821.2 ps and hold +1.1 ps in
-shift (run t20). Both worst paths are the top's own and read as in the top's
-sign-off. Sign-off does not judge flat timing, the partition's Liberty views
-against its layout, or whether the two levels' budgets match. Port budgets
-compares the budgets with both runs and shows the top overrunning three of the
-partition's input budgets while every interface meets end to end. The SRAMs are
+Flat timing, a project check, passes in every mode with setup +7.0 ps at SS and
+hold +7.7 ps at FF in func and bist, and setup +818.2 ps and hold +7.7 ps in
+shift (run t33). Sign-off does not judge flat timing, the partition's Liberty
+views against its layout, or whether the two levels' budgets match. The budget
+check, another project check, finds what the top delivers at every partition pin
+within the partition's budgets in all eight copies at both ends, with the least
+margin +2.4 ps on the samples' maximum at ``u_chan1`` (Port budgets, section
+Budget table). The SRAMs are
 the platform's fakeram macros, with typical-only timing views that the
 constraints widen by a 10% derate, so every timing figure at or inside a
 partition that passes through a macro is an estimate, as is every power and IR
