@@ -106,6 +106,11 @@ Partition ports
      - in
      - clk_core
      - broadcast P(t), F(t), d(t) and D, registered at the pins
+   * - ``bc_restart``
+     - in
+     - clk_core
+     - broadcast restart of the delay-match line, high for one cycle when the top's
+       first transfer after a core reset lands, registered at the pins
    * - ``tie_rec[63:0]``, ``tie_rec_valid``
      - out
      - clk_core

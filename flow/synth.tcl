@@ -55,7 +55,7 @@ if {$::env(BLACKBOXES) ne ""} {
   foreach wire {
     rst_core_sync_n rst_ring_sync_n rst_n rst_ring_top_n
     *loop_freq *freq_state
-    *bcast_phase_q *bcast_freq_q *bcast_dev_q *bcast_delay_q
+    *bcast_phase_q *bcast_freq_q *bcast_dev_q *bcast_delay_q *bcast_restart_q
   } {
     techmap w:$wire %ci1 t:\$*dff* %i
     setattr -set keep 1 w:$wire %ci1 t:\$_*DFF* %i

@@ -1,7 +1,7 @@
 // Channel partition: edge finding, capture and edge buffers, delay match,
 // jitter-transfer filter, TIE records and histograms for one digitizer channel.
-// The broadcast phase, frequency, deviation and delay are registered at the
-// pins, the edge word leaves through the edge_out register, and the register
+// The broadcast phase, frequency, deviation, delay and restart are registered
+// at the pins, the edge word leaves through the edge_out register, and the register
 // ring node answers fetches from the units that own each core address.
 module cdr_channel
   import cdr_pkg::*;
@@ -19,6 +19,7 @@ module cdr_channel
   input  logic [PHASE_W-1:0]    bc_freq,
   input  logic [PHASE_W-1:0]    bc_dev,
   input  logic [DELAY_W-1:0]    bc_delay,
+  input  logic                  bc_restart,
 
   output logic [REC_W-1:0]      tie_rec,
   output logic                  tie_rec_valid,
@@ -53,14 +54,17 @@ module cdr_channel
   logic [PHASE_W-1:0]    freq_pin_q;
   logic [PHASE_W-1:0]    dev_pin_q;
   logic [DELAY_W-1:0]    delay_pin_q;
+  logic                  restart_pin_q;
   logic [BIST_CMD_W-1:0] bist_cmd_pin_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay_pin_q <= DELAY_RESET;
+      restart_pin_q <= 1'b0;
       bist_cmd_pin_q[13:11] <= '0;
     end else begin
       delay_pin_q <= bc_delay;
+      restart_pin_q <= bc_restart;
       bist_cmd_pin_q[13:11] <= bist_cmd[13:11];
     end
     phase_pin_q <= bc_phase;
@@ -74,6 +78,7 @@ module cdr_channel
   logic [PHASE_W-1:0] fr_q;
   logic [PHASE_W-1:0] dev_q;
   logic [DELAY_W-1:0] dly_q;
+  logic               restart_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,17 +86,18 @@ module cdr_channel
       fr_q <= '0;
       dev_q <= '0;
       dly_q <= DELAY_RESET;
+      restart_q <= 1'b0;
     end else begin
       ph_q <= phase_pin_q;
       fr_q <= freq_pin_q;
       dev_q <= dev_pin_q;
       dly_q <= delay_pin_q;
+      restart_q <= restart_pin_q;
     end
   end
 
   // Configuration and fetch bus
   logic                      cfg_valid;
-  logic                      cfg_restart;
   logic [7:0]                cfg_thr_rise;
   logic [7:0]                cfg_thr_fall;
   logic [PHASE_W-1:0]        cfg_offset;
@@ -136,7 +142,6 @@ module cdr_channel
     .ring_out         (ring_out),
     .ring_out_frame   (ring_out_frame),
     .cfg_valid        (cfg_valid),
-    .cfg_restart      (cfg_restart),
     .cfg_thr_rise     (cfg_thr_rise),
     .cfg_thr_fall     (cfg_thr_fall),
     .cfg_offset       (cfg_offset),
@@ -530,7 +535,7 @@ module cdr_channel
     .edge_word   (edge_word),
     .edge_valid  (edge_valid),
     .dly_q       (dly_q),
-    .cfg_restart (cfg_restart),
+    .top_restart (restart_q),
     .bist_end    (bist_end),
     .dl_wen      (dl_wen),
     .dl_waddr    (dl_waddr),

@@ -4,7 +4,9 @@
 // free-running pointer, and the word written D - 3 writes earlier is read so
 // that it reaches the output register D cycles after the edge word. A restart
 // clears the count of cycles since the last restart, and an output word is
-// fresh once that count covers the delay.
+// fresh once that count covers the delay. After a core reset no word is fresh
+// until the top's first transfer has restarted the line, because that
+// transfer loads the NCO.
 module delay_match
   import cdr_pkg::*;
 (
@@ -15,7 +17,7 @@ module delay_match
   input  logic               edge_valid,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [DELAY_W-1:0] dly_q,
-  input  logic               cfg_restart,
+  input  logic               top_restart,
   input  logic               bist_end,
   output logic               dl_wen,
   output logic [6:0]         dl_waddr,
@@ -37,6 +39,7 @@ module delay_match
   logic [DELAY_W-1:0] delay_prev;
   logic [DELAY_W-1:0] delay;
   logic               restart;
+  logic               started;
   logic [6:0]         pointer;
   logic [DELAY_W-1:0] age;
   logic               read_fresh;
@@ -54,7 +57,15 @@ module delay_match
     end
   end
 
-  assign restart = cfg_restart | bist_end | (dly_q != delay_prev);
+  assign restart = top_restart | bist_end | (dly_q != delay_prev);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (top_restart) begin
+      started <= 1'b1;
+    end
+  end
 
   // Write request
   always_ff @(posedge clk) begin
@@ -104,7 +115,7 @@ module delay_match
       read_fresh <= 1'b0;
       data_fresh <= 1'b0;
     end else begin
-      read_fresh <= ({1'b0, age} + 8'd3) >= {1'b0, delay};
+      read_fresh <= started && (({1'b0, age} + 8'd3) >= {1'b0, delay});
       data_fresh <= read_fresh;
     end
   end

@@ -131,6 +131,7 @@ module groyne_cdr
   logic [CHANNELS*PHASE_W-1:0]     bc_freq;
   logic [CHANNELS*PHASE_W-1:0]     bc_dev;
   logic [CHANNELS*DELAY_W-1:0]     bc_delay;
+  logic [CHANNELS-1:0]             bc_restart;
   logic [CHANNELS*REC_W-1:0]       chan_tie_rec;
   logic [CHANNELS-1:0]             chan_tie_rec_valid;
   logic [CHANNELS*BIST_CMD_W-1:0]  bist_cmd;
@@ -148,6 +149,7 @@ module groyne_cdr
     .bc_freq         (bc_freq[PHASE_W*0 +: PHASE_W]),
     .bc_dev          (bc_dev[PHASE_W*0 +: PHASE_W]),
     .bc_delay        (bc_delay[DELAY_W*0 +: DELAY_W]),
+    .bc_restart      (bc_restart[0]),
     .tie_rec         (chan_tie_rec[REC_W*0 +: REC_W]),
     .tie_rec_valid   (chan_tie_rec_valid[0]),
     .bist_cmd        (bist_cmd[BIST_CMD_W*0 +: BIST_CMD_W]),
@@ -174,6 +176,7 @@ module groyne_cdr
     .bc_freq         (bc_freq[PHASE_W*1 +: PHASE_W]),
     .bc_dev          (bc_dev[PHASE_W*1 +: PHASE_W]),
     .bc_delay        (bc_delay[DELAY_W*1 +: DELAY_W]),
+    .bc_restart      (bc_restart[1]),
     .tie_rec         (chan_tie_rec[REC_W*1 +: REC_W]),
     .tie_rec_valid   (chan_tie_rec_valid[1]),
     .bist_cmd        (bist_cmd[BIST_CMD_W*1 +: BIST_CMD_W]),
@@ -200,6 +203,7 @@ module groyne_cdr
     .bc_freq         (bc_freq[PHASE_W*2 +: PHASE_W]),
     .bc_dev          (bc_dev[PHASE_W*2 +: PHASE_W]),
     .bc_delay        (bc_delay[DELAY_W*2 +: DELAY_W]),
+    .bc_restart      (bc_restart[2]),
     .tie_rec         (chan_tie_rec[REC_W*2 +: REC_W]),
     .tie_rec_valid   (chan_tie_rec_valid[2]),
     .bist_cmd        (bist_cmd[BIST_CMD_W*2 +: BIST_CMD_W]),
@@ -226,6 +230,7 @@ module groyne_cdr
     .bc_freq         (bc_freq[PHASE_W*3 +: PHASE_W]),
     .bc_dev          (bc_dev[PHASE_W*3 +: PHASE_W]),
     .bc_delay        (bc_delay[DELAY_W*3 +: DELAY_W]),
+    .bc_restart      (bc_restart[3]),
     .tie_rec         (chan_tie_rec[REC_W*3 +: REC_W]),
     .tie_rec_valid   (chan_tie_rec_valid[3]),
     .bist_cmd        (bist_cmd[BIST_CMD_W*3 +: BIST_CMD_W]),
@@ -252,6 +257,7 @@ module groyne_cdr
     .bc_freq         (bc_freq[PHASE_W*4 +: PHASE_W]),
     .bc_dev          (bc_dev[PHASE_W*4 +: PHASE_W]),
     .bc_delay        (bc_delay[DELAY_W*4 +: DELAY_W]),
+    .bc_restart      (bc_restart[4]),
     .tie_rec         (chan_tie_rec[REC_W*4 +: REC_W]),
     .tie_rec_valid   (chan_tie_rec_valid[4]),
     .bist_cmd        (bist_cmd[BIST_CMD_W*4 +: BIST_CMD_W]),
@@ -278,6 +284,7 @@ module groyne_cdr
     .bc_freq         (bc_freq[PHASE_W*5 +: PHASE_W]),
     .bc_dev          (bc_dev[PHASE_W*5 +: PHASE_W]),
     .bc_delay        (bc_delay[DELAY_W*5 +: DELAY_W]),
+    .bc_restart      (bc_restart[5]),
     .tie_rec         (chan_tie_rec[REC_W*5 +: REC_W]),
     .tie_rec_valid   (chan_tie_rec_valid[5]),
     .bist_cmd        (bist_cmd[BIST_CMD_W*5 +: BIST_CMD_W]),
@@ -304,6 +311,7 @@ module groyne_cdr
     .bc_freq         (bc_freq[PHASE_W*6 +: PHASE_W]),
     .bc_dev          (bc_dev[PHASE_W*6 +: PHASE_W]),
     .bc_delay        (bc_delay[DELAY_W*6 +: DELAY_W]),
+    .bc_restart      (bc_restart[6]),
     .tie_rec         (chan_tie_rec[REC_W*6 +: REC_W]),
     .tie_rec_valid   (chan_tie_rec_valid[6]),
     .bist_cmd        (bist_cmd[BIST_CMD_W*6 +: BIST_CMD_W]),
@@ -330,6 +338,7 @@ module groyne_cdr
     .bc_freq         (bc_freq[PHASE_W*7 +: PHASE_W]),
     .bc_dev          (bc_dev[PHASE_W*7 +: PHASE_W]),
     .bc_delay        (bc_delay[DELAY_W*7 +: DELAY_W]),
+    .bc_restart      (bc_restart[7]),
     .tie_rec         (chan_tie_rec[REC_W*7 +: REC_W]),
     .tie_rec_valid   (chan_tie_rec_valid[7]),
     .bist_cmd        (bist_cmd[BIST_CMD_W*7 +: BIST_CMD_W]),
@@ -411,16 +420,18 @@ module groyne_cdr
   );
 
   phase_bcast u_phase_bcast (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .nco_phase (nco_phase),
-    .loop_freq (loop_freq),
-    .nco_dev   (nco_dev),
-    .cfg_delay (cfg_delay),
-    .bc_phase  (bc_phase),
-    .bc_freq   (bc_freq),
-    .bc_dev    (bc_dev),
-    .bc_delay  (bc_delay)
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .nco_phase   (nco_phase),
+    .loop_freq   (loop_freq),
+    .nco_dev     (nco_dev),
+    .cfg_delay   (cfg_delay),
+    .cfg_restart (cfg_restart),
+    .bc_phase    (bc_phase),
+    .bc_freq     (bc_freq),
+    .bc_dev      (bc_dev),
+    .bc_delay    (bc_delay),
+    .bc_restart  (bc_restart)
   );
 
   // Memory self-test

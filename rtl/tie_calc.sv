@@ -151,9 +151,9 @@ module tie_calc
   end
 
   // Settling after configuration or BIST
-  // A restart of the delay line (first configuration, end of BIST) clears its
-  // fresh flag one cycle late, and the flag then takes two more stages to get
-  // here, so records stay invalid for four cycles after the enables return.
+  // A restart of the delay line at the end of BIST clears its fresh flag one
+  // cycle late, and the flag then takes two more stages to get here, so
+  // records stay invalid for four cycles after the enables return.
   logic       enabled;
   logic [2:0] settle;
 

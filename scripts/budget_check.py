@@ -27,6 +27,7 @@ GROUPS = {
     "bc_freq": ("input", "clk_core", ["bc_freq"]),
     "bc_dev": ("input", "clk_core", ["bc_dev"]),
     "bc_delay": ("input", "clk_core", ["bc_delay"]),
+    "bc_restart": ("input", "clk_core", ["bc_restart"]),
     "bist_cmd": ("input", "clk_core", ["bist_cmd"]),
     "rst_core_sync_n": ("input", "clk_core", ["rst_core_sync_n"]),
     "rst_ring_sync_n": ("input", "clk_ring", ["rst_ring_sync_n"]),

@@ -49,8 +49,8 @@ set_input_delay {*}$core -max 520 [get_ports {smp_data[*] smp_valid}]
 set_input_delay {*}$core -min -30 [get_ports {smp_data[*] smp_valid}]
 
 # broadcast
-set_input_delay {*}$core -max 500 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*]}]
-set_input_delay {*}$core -min 30 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*]}]
+set_input_delay {*}$core -max 500 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bc_restart}]
+set_input_delay {*}$core -min 30 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bc_restart}]
 
 # BIST command
 set_input_delay {*}$core -max 580 [get_ports {bist_cmd[*]}]

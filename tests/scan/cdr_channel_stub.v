@@ -11,6 +11,7 @@ module cdr_channel (
   input  [23:0]  bc_freq,
   input  [23:0]  bc_dev,
   input  [6:0]   bc_delay,
+  input          bc_restart,
   output [63:0]  tie_rec,
   output         tie_rec_valid,
   input  [13:0]  bist_cmd,

@@ -44,8 +44,8 @@ set_input_delay {*}$core -min 0 [get_ports {smp_data[*] smp_valid}]
 
 # broadcast and BIST command
 # These leave top registers at the middle of the strip and cross up to four partition pitches.
-set_input_delay {*}$core -max 500 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bist_cmd[*]}]
-set_input_delay {*}$core -min 30 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bist_cmd[*]}]
+set_input_delay {*}$core -max 500 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bc_restart bist_cmd[*]}]
+set_input_delay {*}$core -min 30 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bc_restart bist_cmd[*]}]
 set_input_delay {*}$core -max 450 [get_ports {bist_cmd[13]}]
 set_input_delay {*}$core -min 30 [get_ports {bist_cmd[13]}]
 

@@ -44,8 +44,8 @@ set_input_delay {*}$core -min 0 [get_ports {smp_data[*] smp_valid}]
 
 # broadcast and BIST command
 # These leave top registers at the middle of the strip and cross up to four partition pitches.
-set_input_delay {*}$core -max 500 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bist_cmd[*]}]
-set_input_delay {*}$core -min 30 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bist_cmd[*]}]
+set_input_delay {*}$core -max 500 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bc_restart bist_cmd[*]}]
+set_input_delay {*}$core -min 30 [get_ports {bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bc_restart bist_cmd[*]}]
 
 # core reset
 # The last stage of the top's reset tree sits right above each partition, so most of the
