@@ -89,6 +89,9 @@ module top_regs (
   logic                fetch_complete;
   logic                fetch_failed;
   logic [1:0]          bist_sync;
+  logic [1:0]          bist_done_history;
+  logic                bist_fail_history;
+  logic                bist_shown;
 
   ring_node u_node (
     .clk_ring(clk_ring),
@@ -235,6 +238,10 @@ module top_regs (
   );
 
   // BIST status
+  // Done and fail change in the same core cycle, but their synchronizers can
+  // resolve a ring cycle apart. The pins show done once it has been high for
+  // three ring cycles and take fail from the middle one, where it has settled,
+  // and hold it until done falls, so bist_fail is valid whenever bist_done is.
   cdc_sync #(
     .WIDTH(2)
   ) u_bist (
@@ -246,11 +253,23 @@ module top_regs (
 
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
+      bist_done_history <= '0;
+      bist_fail_history <= 1'b0;
+    end else begin
+      bist_done_history <= {bist_done_history[0], bist_sync[1]};
+      bist_fail_history <= bist_sync[0];
+    end
+  end
+
+  assign bist_shown = bist_sync[1] && bist_done_history[0] && bist_done_history[1];
+
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
     end else begin
-      bist_done <= bist_sync[1];
-      bist_fail <= bist_sync[0];
+      bist_done <= bist_shown;
+      bist_fail <= bist_shown && (bist_done ? bist_fail : bist_fail_history);
     end
   end
 
