@@ -7,7 +7,10 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # clock crossings
-# The synchronizers' crossings keep their functional bound; chains stay within one clock.
+# The synchronizers' crossings keep their functional bound. Each chain also crosses here,
+# from its clk_core flops through a lock-up latch to its clk_ring flops, so it takes the
+# same bound and no hold check in this file. Flat timing in shift times those paths with
+# the top's shift constraints, where both clocks are timed together.
 set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
@@ -38,7 +41,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 
-set core_inputs [get_ports {smp_data[*] smp_valid bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bist_cmd[*] rst_core_sync_n scan_in[*]}]
+set core_inputs [get_ports {smp_data[*] smp_valid bc_phase[*] bc_freq[*] bc_dev[*] bc_delay[*] bc_restart bist_cmd[*] rst_core_sync_n scan_in[*]}]
 set core_outputs [get_ports {edge_out[*] tie_rec[*] tie_rec_valid bist_err[*]}]
 set ring_inputs [get_ports {ring_in[*] ring_in_frame rst_ring_sync_n}]
 # Each chain ends on a clk_ring flop.
