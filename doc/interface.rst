@@ -144,8 +144,12 @@ Registers common to every node
 ------------------------------
 
 Every register is 32 bits. Unlisted bits read 0 and ignore writes. A command
-acts only when its bit is written as 1; a write with the bit at 0 is
-acknowledged and does nothing else.
+acts only when its bit is written as 1, and a write with the bit at 0 is
+acknowledged and does nothing else. While the core is in reset, and until the
+node's first configuration transfer after the reset has landed, every write to
+``HIST_CTRL``, ``CAPTURE_CTRL``, ``NCO_LOAD`` or ``BIST_CTRL`` is refused
+whatever its data, because the node decides on the header, which it forwards
+before the data words arrive.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +256,8 @@ Partition core addresses (fetch)
      - RO
      - capture status: 0 armed, 1 buffer being filled, 2 buffer 0 full,
        3 buffer 1 full, 15:8 words in the buffer being filled, 31:16 missed
-       blocks
+       blocks. While both buffers are full, bit 1 shows the buffer filled last
+       and bits 15:8 read 0.
    * - 0x4002
      - RO
      - 7:0 edge-time buffer write pointer
@@ -261,6 +266,10 @@ Partition core addresses (fetch)
      - 0 histogram sweep running, 1 histograms frozen
 
 Any other core address, and a write to a read-only one, is refused.
+
+A status word (0x4000 to 0x4003) is read in one cycle between the
+``FETCH_ADDR`` write and the fetch turning done. Each word takes a block in at
+its own pipeline stage, at most 16 cycles after the block's input register.
 
 Top registers
 -------------
@@ -352,8 +361,10 @@ Requests that meet
        writes alone change nothing in the core.
    * - Fetch while another fetch is busy
      - Refused.
-   * - Command or fetch while the core is in reset, or before the node's first
-       configuration transfer after a core reset has landed
+   * - A write to ``HIST_CTRL``, ``CAPTURE_CTRL``, ``NCO_LOAD`` or
+       ``BIST_CTRL`` while the core is in reset or before the node's first
+       configuration transfer after a core reset has landed, or a fetch while
+       the core is in reset
      - Refused, with the header's refused bit; the whole write has no effect,
        so a freeze or arm bit written with a refused command keeps its value.
    * - Command accepted just before a core reset
@@ -379,8 +390,9 @@ Requests that meet
    * - BIST start while a run is active
      - Ignored.
    * - ``LANE`` change while the loop runs
-     - The loop takes the new lane's edges from the first block after the
-       transfer lands; no load happens and the loop state is kept.
+     - The loop takes the new lane's edges from the first block whose lane
+       gate register (E(n) + 11) loads after the transfer lands. No load
+       happens and the loop state is kept.
    * - ``NCO_LOAD`` while edges arrive
      - The load wins for that cycle, and the phase detector is emptied.
    * - ``DELAY`` change while running

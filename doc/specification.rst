@@ -160,8 +160,13 @@ Interpolation
 
 For a crossing with index i, let a = s[i-1] and b = s[i]. A rising crossing has
 numerator N = T_hi - a and denominator M = b - a; a falling one has
-N = a - T_lo and M = a - b. The rules above give 1 <= N <= M. The fraction is
-``min(255, floor(256 * N / M))``.
+N = a - T_lo and M = a - b. The fraction is ``min(255, floor(256 * N / M))``.
+
+The rules above give 1 <= N <= M, except right after a threshold change, when
+sample -1 has been judged against the old thresholds. An index-0 crossing can
+then have N <= 0, with M of either sign or 0, and its fraction is 0. For
+example, with T_hi lowered from 200 to 100, s[-1] = 150 and s[0] = 180 give
+N = -50.
 
 Edge word
 ~~~~~~~~~
@@ -247,7 +252,8 @@ register file and reads it back so that block n's word is in the output register
 at E(n) + 9 + D, with D from the top's ``DELAY`` register (4 to 127; values
 below 4 act as 4). D is broadcast with the phase so that every partition sees a
 change in the same cycle. The line restarts after a core reset, at the end of a
-BIST run, and when D changes. After a restart, an output word is marked valid
+BIST run, and when the ``DELAY`` register changes, also between values below 4.
+After a restart, an output word is marked valid
 only if it was written at or after the restart, so stale or random contents never
 reach a record.
 
@@ -263,6 +269,8 @@ A 64-cycle zero sweep clears all four banks after a core reset, at the end of a
 BIST run, and on the ``HIST_CTRL.clear`` command. Hits during a sweep are not
 counted. While ``HIST_CTRL.freeze`` is set, hits are not counted and the banks
 can be read and written over the ring; otherwise such an access is refused.
+A freeze, a clear, a sweep or a BIST run acts on the update pipeline, so whether
+the hits of the last few records before it count is not specified.
 
 Edge-time buffer
 ~~~~~~~~~~~~~~~~
@@ -280,12 +288,13 @@ word, into the capture buffer being filled, from address 0 up. A buffer that
 reaches 256 words is full and belongs to the reader until it is released by
 ``CAPTURE_CTRL.release0`` or ``release1``. Capture then continues in the other
 buffer if it is free, and stops while both are full; the first release then
-restarts it in the released buffer. Valid blocks that arrive while armed and
-both buffers are full are counted in the capture status word (missed blocks,
-16 bits, saturating). Clearing ``arm`` stops capture; a partly filled buffer keeps its
-words and its fill level and restarts from address 0 at the next arm. A read of
-a buffer that is not full is refused. Capture always starts in buffer 0 after a
-core reset.
+restarts it in the released buffer or, when both are released at once (by one
+write, for example), in the buffer after the one filled last. Valid blocks that
+arrive while armed and both buffers are full are counted in the capture status
+word (missed blocks, 16 bits, saturating). Clearing ``arm`` stops capture; a
+partly filled buffer keeps its words and its fill level and restarts from
+address 0 at the next arm. A read of a buffer that is not full is refused.
+Capture always starts in buffer 0 after a core reset.
 
 Top datapath
 ------------
@@ -379,7 +388,8 @@ again. The core's datapath, loop, histograms and buffers keep running.
 
 While a domain is in reset, no port behind it accepts a transfer. During a core
 reset the samples are ignored, ``tie_valid`` is low, and the ring nodes refuse
-every access that needs the core (a fetch and every command), reporting it in
+every access that needs the core (a fetch and every write to a register that
+holds a command), reporting it in
 the packet's header. During a ring reset the ring drives frame 0 and forwards
 nothing.
 
@@ -388,18 +398,22 @@ Configuration and fetch transfers
 
 Configuration registers live in the ``clk_ring`` domain. Each node sends them to
 the core as one bundle with a four-phase request and acknowledge handshake over
-two-flop synchronizers, so the core sees every update whole. A write to any
-configuration register, an accepted command, a core reset's end and a ring
-reset's end each start a transfer; writes during a transfer start one more when
-it completes. A transfer lands in the core within two ``clk_ring`` cycles of
-the write that starts it and completes within nine, and a write made during a
-transfer completes within nine cycles after the one in progress. Shadow
-coefficient and fetch register writes start no transfer.
+two-flop synchronizers, so the core sees every update whole. Every field of a
+bundle changes in the same core cycle but acts from its own pipeline stage, and
+the first block that a field affects can differ between fields by a few cycles.
+A write to any configuration register, an accepted command, a core reset's end
+and a ring reset's end each start a transfer; writes during a transfer start
+one more when it completes. A transfer lands in the core within two
+``clk_ring`` cycles of the write that starts it and completes within nine, and
+a write made during a transfer completes within nine cycles after the one in
+progress. Shadow coefficient and fetch register writes start no transfer.
 
 A ring read of core state is posted. A write to ``FETCH_ADDR`` starts a fetch
 (a read, or a write with the data in ``FETCH_WDATA``), and ``STATUS`` then
-shows it busy, done or refused. ``FETCH_DATA`` returns the read data. A fetch
-started while another is busy is refused.
+shows it busy, done or refused. While the core runs, ``STATUS`` shows a fetch
+done or refused within 12 ``clk_ring`` cycles of its ``FETCH_ADDR`` write.
+``FETCH_DATA`` returns the read data. A fetch started while another is busy is
+refused.
 
 Ring protocol
 -------------
@@ -458,6 +472,10 @@ signatures, the golden one and the cycle count are readable by fetch at the top.
 During a run the collars give every macro to the controller, so capture,
 edge-buffer and histogram writes stop and ``tie_valid`` is low. When the run
 ends, the histograms are swept to zero and the delay line restarts.
+A run overwrites both capture buffers and the edge-time buffer, which keep their
+fill state and write pointer, so a buffer that was full holds the last
+background. The cycles at which each unit stops and resumes around the run are
+not specified.
 
 Test modes
 ----------
