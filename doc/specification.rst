@@ -237,12 +237,12 @@ TIE record
 Each partition gives one 64-bit record a cycle, slot k in bits [16k + 15 : 16k]:
 valid in bit 15, rising in bit 14, and TIE in bits 13:0. A slot is valid when
 its edge is valid and the record is valid, and a slot that is not valid is all
-zero. ``tie_rec_valid`` is high when the
-partition is configured since its last core reset, no BIST run is active, and
-the record's edge word was written to the delay-match line at or after the last
-restart of the line (see below). The top drives channel c's record on
-``tie_data[64c + 63 : 64c]`` and ``tie_valid`` as the AND of the eight record
-valid bits, the top's own configured flag and no BIST run.
+zero. ``tie_rec_valid`` is high when no BIST run is active and the record's
+edge word was written to the delay-match line at or after the last restart of
+the line (see below). After a core reset a partition's records stay invalid
+until its own and the top's first transfers have landed. The top drives channel
+c's record on ``tie_data[64c + 63 : 64c]`` and ``tie_valid`` as the AND of the
+eight record valid bits, the top's own configured flag and no BIST run.
 
 Delay-match line
 ~~~~~~~~~~~~~~~~
@@ -251,11 +251,12 @@ The line writes every cycle's edge word (E(n) + 9) into the two-port 128 x 64
 register file and reads it back so that block n's word is in the output register
 at E(n) + 9 + D, with D from the top's ``DELAY`` register (4 to 127; values
 below 4 act as 4). D is broadcast with the phase so that every partition sees a
-change in the same cycle. The line restarts after a core reset, at the end of a
-BIST run, and when the ``DELAY`` register changes, also between values below 4.
-After a restart, an output word is marked valid
-only if it was written at or after the restart, so stale or random contents never
-reach a record.
+change in the same cycle. The line restarts when the top's first transfer after
+a core reset lands, which the top broadcasts with D (``bc_restart``), at the end
+of a BIST run, and when the ``DELAY`` register changes, also between values
+below 4. After a core reset no word is valid before that first restart. After a
+restart, an output word is marked valid only if it was written at or after the
+restart, so stale or random contents never reach a record.
 
 Histograms
 ~~~~~~~~~~
@@ -348,11 +349,12 @@ values, kp = 3 and ki = 11, lock with margin.
 Phase broadcast
 ~~~~~~~~~~~~~~~
 
-P(t), F(t), d(t) and D (79 bits) reach every partition through two register
-stages. The top registers them once at the middle of its strip and drives a
-balanced buffer tree to the eight partitions, whose pin registers are the
-second stage. The second stage sits in the partitions rather than at the top
-to balance the scan chains of the two levels (about 1,300 flip-flops a chain).
+P(t), F(t), d(t), D and the restart of the delay lines (80 bits) reach every
+partition through two register stages. The top registers them twice, one copy
+over each half of the partition row, and each copy drives a buffer tree to its
+four partitions, whose pin registers are the second stage. The second stage
+sits in the partitions rather than at the top to balance the scan chains of the
+two levels (about 1,300 flip-flops a chain).
 
 TIE merge
 ~~~~~~~~~
@@ -376,15 +378,23 @@ A core reset alone clears the datapath, the loop, the histograms (by the zero
 sweep), the delay line's valid state, capture and edge-buffer state and the
 core copies of the configuration. The ring keeps its registers. When the core
 leaves reset, every ring node sends its whole configuration to the core again,
-including the active FIR coefficients; the core discards any command bits in
-that first transfer, loads the NCO from ``LOAD_PHASE`` and ``LOAD_FREQ``, and
-restarts the delay line. Records stay invalid until every node has delivered
-its configuration.
+including the active FIR coefficients, and the core discards any command bits
+in that first transfer. The top's first transfer loads the NCO from
+``LOAD_PHASE`` and ``LOAD_FREQ`` and restarts every partition's delay line in
+the same cycle. A core reset also ends a BIST run and clears ``bist_done`` and
+``bist_fail``.
+
+Every node's first transfer after a reset lands within 9 ``clk_ring`` cycles of
+the release of ``rst_core_n`` or ``rst_ring_n``, counted from the later of the
+two when both were low. This holds also when the reset cut a transfer short.
 
 A ring reset alone returns every ring register to its reset value and abandons
 any packet and fetch in progress. When the ring leaves reset, every node sends
 its (reset) configuration to the core, so that the ring and the core agree
-again. The core's datapath, loop, histograms and buffers keep running.
+again. The core's datapath, loop, histograms and buffers keep running. A BIST
+run and its result are kept too. ``bist_done`` and ``bist_fail`` read 0 during a
+ring reset and show the result again within 10 ``clk_ring`` cycles after
+``rst_ring_n`` is released.
 
 While a domain is in reset, no port behind it accepts a transfer. During a core
 reset the samples are ignored, ``tie_valid`` is low, and the ring nodes refuse
@@ -466,7 +476,10 @@ OR-reduces each macro's error vector to two bits (even and odd bit positions),
 partition's stream in its own 32-bit MISR (x^32 + x^22 + x^2 + x + 1, seed
 0xFFFFFFFF), and a golden MISR fed with zeros runs beside them. At the end it
 sets ``bist_done`` and, if any signature differs from the golden one,
-``bist_fail``, both registered on ``clk_ring``. A start clears both. The eight
+``bist_fail``, both registered on ``clk_ring``. ``bist_done`` rises within 7
+``clk_ring`` cycles of the end of the run, and ``bist_fail`` is valid in every
+cycle in which ``bist_done`` reads 1. A start clears both in the same
+``clk_ring`` cycle. The eight
 signatures, the golden one and the cycle count are readable by fetch at the top.
 
 During a run the collars give every macro to the controller, so capture,
