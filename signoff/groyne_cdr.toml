@@ -79,8 +79,13 @@ reason = "lock-up latches where a top chain passes from clk_core to clk_ring flo
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_done_core_reg", "bist_fail_core_reg", "cfg_valid_reg", "u_regs.u_config.ack_q_reg", "u_regs.u_config.req_q_reg", "u_regs.u_fetch.ack_q_reg", "u_regs.u_fetch.active_q_reg", "u_regs.u_fetch.req_q_reg"]
-reason = "BIST status, the configured flag and the four-phase requests and acknowledges of the top register node, each through a two-flop cdc_sync"
+from = ["bist_done_core_reg", "bist_fail_core_reg"]
+reason = "BIST status, each bit through a two-flop cdc_sync. Both change in the same core cycle and their synchronizers resolve at most one ring cycle apart, so the ring side shows done only after three cycles of it, takes fail from the middle one and holds it until done falls; bist_fail_core holds from the end of a run to the next start"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_valid_reg", "u_regs.u_config.ack_q_reg", "u_regs.u_config.req_q_reg", "u_regs.u_fetch.ack_q_reg", "u_regs.u_fetch.active_q_reg", "u_regs.u_fetch.req_q_reg"]
+reason = "the configured flag and the four-phase requests and acknowledges of the top register node, each through a two-flop cdc_sync"
 
 [[crossing]]
 scheme = "reset"
