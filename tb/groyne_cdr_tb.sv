@@ -1662,9 +1662,10 @@ module groyne_cdr_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "ring": test_ring();
+      "reset_cut": test_reset_cut();
       default: ;
     endcase
-    if (test_name inside {"workload", "reset_core", "reset_ring", "ring"}) base_done = 1'b1;
+    if (test_name inside {"workload", "reset_core", "reset_ring", "ring", "reset_cut"}) base_done = 1'b1;
   end
 
   initial begin
@@ -1754,7 +1755,7 @@ module groyne_cdr_tb;
     $display("test %s, clk_core period %0.5f ns", test_name, core_period);
 
     reset_both();
-    if (!(test_name inside {"workload", "reset_core", "reset_ring", "ring", "loop", "lanes", "edges", "bist",
+    if (!(test_name inside {"workload", "reset_core", "reset_ring", "ring", "reset_cut", "loop", "lanes", "edges", "bist",
                             "bist_stuck", "bist_addr", "buffers"})) begin
       error($sformatf("unknown test %s", test_name));
     end else begin

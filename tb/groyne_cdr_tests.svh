@@ -961,6 +961,97 @@
     summary(mark, "reset_ring: loop, capture buffer, edge-time pointer and histograms keep running through the ring reset");
   endtask
 
+  // Core reset while partition 7's configuration transfer is under way: no slot may be
+  // valid before tie_valid rises, and with D = 11 every channel's first one comes with it
+  task automatic test_reset_cut();
+    int mark;
+    int waited;
+    longint release_at;
+    longint start;
+    longint rose;
+    longint first_slot [8];
+    packet_t packet;
+    bit got;
+
+    lanes_idle();
+    for (int c = 0; c < 8; c++) wave[c] = clock_wave(2.0, 0.5 + 0.2 * c, 60 + c);
+    lane_on = 8'hFF;
+    set_delay(11);
+    ring_write(0, REG_LOAD_PHASE, 32'h400000);
+    ring_write(0, REG_NCO_LOAD, 32'h1);
+    wait_configured(9'h1FF);
+    start_traffic();
+
+    for (int round = 1; round <= 4; round++) begin
+      mark = errors;
+      waited = 0;
+      while (tie_valid !== 1'b1 && waited < 500) begin
+        wait_core(1);
+        waited++;
+      end
+      wait_core(50);
+      if (tie_valid !== 1'b1) error($sformatf("reset_cut %0d: tie_valid low before the reset", round));
+
+      // OFFSET write to partition 7, cut by the core reset
+      // The top node registers the header at the first ring edge after it is queued and every
+      // node adds one, so partition 7 takes the second data word, and the write, at the 11th.
+      // Its answer's low word has then left the ring.
+      @(posedge clk_ring);
+      ring_send(8, 1'b1, REG_OFFSET, 32'h26FB);
+      repeat (11) @(posedge clk_ring);
+      if (rx_phase != 2 || rx_now.head != 16'hFC11) begin
+        error($sformatf("reset_cut %0d: the write's answer is not half out of the ring at the cut (header %h, word %0d)",
+                        round, rx_now.head, rx_phase));
+      end
+      rst_core_n = 1'b0;
+      repeat (30) @(posedge clk_core);
+      #0.2;
+      rst_core_n = 1'b1;
+      release_at = core_edge;
+      start = release_at + 4;
+
+      // Slots and tie_valid from the release on
+      rose = -1;
+      for (int c = 0; c < 8; c++) first_slot[c] = -1;
+      for (int i = 0; i < 200; i++) begin
+        bit all_seen;
+        wait_core(1);
+        for (int c = 0; c < 8; c++) begin
+          for (int k = 0; k < 4; k++) begin
+            if (first_slot[c] < 0 && tie_data[64*c + 16*k + 15] === 1'b1) first_slot[c] = core_edge;
+          end
+        end
+        if (rose < 0 && tie_valid === 1'b1) rose = core_edge;
+        all_seen = rose >= 0;
+        for (int c = 0; c < 8; c++) all_seen = all_seen && first_slot[c] >= 0;
+        if (all_seen) break;
+      end
+      $display("reset_cut %0d: tie_valid rose at R0 + %0d, first valid slots at R0 + %0d %0d %0d %0d %0d %0d %0d %0d",
+               round, rose - start, first_slot[0] - start, first_slot[1] - start, first_slot[2] - start,
+               first_slot[3] - start, first_slot[4] - start, first_slot[5] - start, first_slot[6] - start,
+               first_slot[7] - start);
+      if (rose < 0) error($sformatf("reset_cut %0d: tie_valid not high within 200 cycles of the release", round));
+      for (int c = 0; c < 8; c++) begin
+        if (first_slot[c] >= 0 && (rose < 0 || first_slot[c] < rose)) begin
+          error($sformatf("reset_cut %0d: channel %0d slot valid at R0 + %0d while tie_valid is low", round, c,
+                          first_slot[c] - start));
+        end else if (first_slot[c] != rose) begin
+          error($sformatf("reset_cut %0d: channel %0d first valid slot at R0 + %0d, tie_valid rose at R0 + %0d", round, c,
+                          first_slot[c] - start, rose - start));
+        end
+      end
+
+      ring_collect(packet, got);
+      if (!got || !header_matches(packet, 8, 1'b1, REG_OFFSET) || !packet.head[10] || packet.head[9]) begin
+        error($sformatf("reset_cut %0d: OFFSET write answered with header %h", round, packet.head));
+      end
+      wait_configured(9'h1FF);
+      read_expect(8, REG_OFFSET, 32'h26FB, "OFFSET written as the core reset began");
+      summary(mark, $sformatf("reset_cut %0d: after a core reset cut into partition 7's transfer, no slot is valid before tie_valid and all come with it", round));
+    end
+    quiet();
+  endtask
+
   task automatic wait_bist_done(longint started, output longint taken);
     taken = -1;
     for (int i = 0; i < 40000; i++) begin
