@@ -5,7 +5,7 @@
 CHECK_STAGE = $(if $(PLACED),--placed)
 CHECK_LEVEL = $(if $(LEVEL),--level $(LEVEL))
 
-.PHONY: scan-shift chains flat-timing targets ir-spread
+.PHONY: scan-shift chains flat-timing targets ir-spread bist-status
 
 scan-shift:
 	python3 scripts/scan_shift.py $(CHECK_LEVEL)
@@ -21,6 +21,9 @@ targets:
 
 ir-spread:
 	python3 scripts/ir_spread.py
+
+bist-status:
+	python3 scripts/bist_status.py
 
 # The partition's port budgets against what the top delivers at each copy. BUDGETS_OUT
 # keeps the reports out of a build folder that is only read.
