@@ -90,6 +90,7 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_ring",
+      "+test=reset_cut",
       "+test=ring",
       "+test=loop",
       "+test=lanes",
