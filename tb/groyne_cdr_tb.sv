@@ -9,6 +9,11 @@ module groyne_cdr_tb;
   localparam real RING_PERIOD = 4.0;
   localparam longint WATCHDOG_NS = 150_000;
 
+  // BIST run bounds
+  localparam int BIST_RUN_CYCLES = 10273;
+  localparam int BIST_LANDING_RING_CYCLES = 2;
+  localparam int BIST_DONE_RING_CYCLES = 7;
+
   // Ring registers
   localparam bit [8:0] REG_ID = 9'h000;
   localparam bit [8:0] REG_STATUS = 9'h001;
@@ -187,6 +192,29 @@ module groyne_cdr_tb;
       ring_stray.push_back(ring_out);
     end
   end
+
+  // BIST_CTRL writes taken by the top node
+  event bist_written;
+  realtime bist_write_time;
+  longint bist_write_edge;
+  int bist_words_left;
+
+  always @(posedge clk_ring) begin
+    if (ring_in_frame === 1'b1) begin
+      bist_words_left = (ring_in[15:11] == 5'b00001 && ring_in[8:0] == REG_BIST_CTRL) ? 2 : 0;
+    end else if (bist_words_left > 0) begin
+      bist_words_left--;
+      if (bist_words_left == 0) begin
+        bist_write_time = $realtime;
+        bist_write_edge = core_edge;
+        -> bist_written;
+      end
+    end
+  end
+
+  realtime bist_done_rose;
+
+  always @(posedge bist_done) bist_done_rose = $realtime;
 
   function automatic void ring_send(int hop, bit write, bit [8:0] address, bit [31:0] data);
     ring_tx.push_back({1'b1, 4'(hop), write, 2'b00, address});
@@ -1628,7 +1656,7 @@ module groyne_cdr_tb;
     mark = errors;
     started = core_edge;
     ring_write(0, REG_BIST_CTRL, 32'h1);
-    wait_bist_done(started, taken);
+    wait_bist_done(started, bist_write_time, taken);
     if (taken < 0) error("bist_done not within 40,000 cycles in test_mode");
     check(bist_fail === 1'b1, "bist: bist_fail rises after a run in test_mode");
     fetch_read(0, 16'h5008, golden);
@@ -1724,6 +1752,10 @@ module groyne_cdr_tb;
     stray_watch = 1'b0;
     ring_watch = 1'b0;
     rx_phase = 0;
+    bist_words_left = 0;
+    bist_write_time = 0.0;
+    bist_write_edge = -1;
+    bist_done_rose = 0.0;
     requests_made = 0;
     requests_served = 0;
     running = 1'b0;

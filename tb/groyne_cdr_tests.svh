@@ -1052,7 +1052,10 @@
     quiet();
   endtask
 
-  task automatic wait_bist_done(longint started, output longint taken);
+  // The deadline for bist_done is counted from the top node taking the last word of the start write. The
+  // command lands in the core up to two ring cycles later, and the run ends BIST_RUN_CYCLES after that.
+  task automatic wait_bist_done(longint started, realtime written, output longint taken);
+    realtime latest;
     taken = -1;
     for (int i = 0; i < 40000; i++) begin
       wait_core(1);
@@ -1061,6 +1064,13 @@
         break;
       end
     end
+    if (taken < 0) return;
+
+    latest = written + (BIST_LANDING_RING_CYCLES + BIST_DONE_RING_CYCLES) * RING_PERIOD + BIST_RUN_CYCLES * core_period;
+    $display("bist_done rose %0.1f ring cycles before the latest time the run allows", (latest - bist_done_rose) / RING_PERIOD);
+    if (bist_done_rose > latest) begin
+      error($sformatf("bist_done rose %0.2f ns after the latest time the run allows", bist_done_rose - latest));
+    end
   endtask
 
   // BIST against traffic
@@ -1068,6 +1078,10 @@
     int mark;
     longint started;
     longint taken;
+    longint landing;
+    longint window_from;
+    longint window_until;
+    realtime written;
     longint hits_zero [128];
     longint hits_four [128];
     bit [31:0] golden;
@@ -1095,17 +1109,27 @@
     check(bist_done === 1'b0 && bist_fail === 1'b0, "bist: done and fail low before the first run");
     check_on = 1'b0;
     hist_counting = '0;
+    // tie_valid must be low from shortly after the latest landing of the command to the earliest end of the
+    // run. Neither end is taken from bist_done, whose crossing latency is only bounded.
     started = core_edge;
-    ring_write(0, REG_BIST_CTRL, 32'h1);
-    valid_low_from = core_edge + 10;
-    valid_low_until = core_edge + 100000;
+    fork
+      ring_write(0, REG_BIST_CTRL, 32'h1);
+      begin
+        @(bist_written);
+        written = bist_write_time;
+        landing = longint'($ceil(BIST_LANDING_RING_CYCLES * RING_PERIOD / core_period));
+        window_from = bist_write_edge + landing + 4;
+        window_until = bist_write_edge + BIST_RUN_CYCLES;
+        valid_low_from = window_from;
+        valid_low_until = window_until;
+      end
+    join
     wait_core(1000);
     ring_write(0, REG_BIST_CTRL, 32'h1);
     fetch_refused(2, 16'h3000, 1'b0, "edge-time buffer read during BIST");
     fetch_expect(2, 16'h4000, 32'h0, "dropped-edge count during BIST");
     quiet();
-    wait_bist_done(started, taken);
-    valid_low_until = core_edge - 3;
+    wait_bist_done(started, written, taken);
     $display("bist_done %0d cycles after the start command was sent", taken);
     if (taken < 0) error("bist_done not within 40,000 cycles");
     check(bist_fail === 1'b0, "bist: bist_fail low after a run on good macros");
@@ -1141,6 +1165,8 @@
     check_on = 1'b1;
     start_traffic();
     wait_core(400);
+    $display("tie_valid fell %0d cycles before the window and rose %0d cycles after it", window_from - valid_fell,
+             valid_rose - window_until);
     summary(mark, "bist: records valid and matching the reference after the run");
 
     // A start clears both flags
@@ -1211,7 +1237,7 @@
     // Run
     started = core_edge;
     ring_write(0, REG_BIST_CTRL, 32'h1);
-    wait_bist_done(started, taken);
+    wait_bist_done(started, bist_write_time, taken);
     if (taken < 0) error("bist_done not within 40,000 cycles");
     check(bist_fail === 1'b1, "bist: bist_fail rises with faulty macros");
     fetch_read(0, 16'h5009, data);
