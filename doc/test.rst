@@ -217,9 +217,12 @@ pipeline, 10,272 cycles in all, so every good signature is 0xB1BA1967. The
 bench checks the golden MISR against the value that the reference model computes
 from the polynomial and the seed.
 At the end the controller sets ``bist_done_core`` and, if any signature differs
-from the golden one, ``bist_fail_core``. Both pass a two-flop synchronizer into
-``clk_ring`` and a register to the ``bist_done`` and ``bist_fail`` pins. A start
-clears both.
+from the golden one, ``bist_fail_core``, in the same cycle. Each passes a
+two-flop synchronizer into ``clk_ring``, and the two can resolve a ring cycle
+apart. The ring side therefore shows ``bist_done`` once the synchronized done
+has been high for three cycles, takes ``bist_fail`` from the middle one and
+holds it until done falls, so ``bist_fail`` is valid whenever ``bist_done``
+reads 1. A start clears both pins in the same ``clk_ring`` cycle.
 
 The signatures, the golden signature, the cycle count and the run state are
 read by fetch at the top node (groyne-cdr interface, section Top core
@@ -352,7 +355,7 @@ Memory BIST
    reset or not yet configured. ``bist_done`` and ``bist_fail`` fall.
 #. Wait for ``bist_done`` to rise, or poll the run state by fetch of 0x500A
    (bit 0 running, bit 1 done, bit 2 fail). In the bench ``bist_done`` rose
-   10,309 ``clk_core`` cycles (9.16 us) after the write began, as the ``bist``
+   10,318 ``clk_core`` cycles (9.17 us) after the write began, as the ``bist``
    run prints it.
 #. Read ``bist_fail``. Fetch 0x5009 for the cycle count (10,273), 0x5008 for the
    golden signature and 0x5000 to 0x5007 for the eight partitions' signatures,
