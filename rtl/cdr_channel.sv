@@ -98,6 +98,7 @@ module cdr_channel
 
   // Configuration and fetch bus
   logic                      cfg_valid;
+  logic                      cfg_restart;
   logic [7:0]                cfg_thr_rise;
   logic [7:0]                cfg_thr_fall;
   logic [PHASE_W-1:0]        cfg_offset;
@@ -142,6 +143,7 @@ module cdr_channel
     .ring_out         (ring_out),
     .ring_out_frame   (ring_out_frame),
     .cfg_valid        (cfg_valid),
+    .cfg_restart      (cfg_restart),
     .cfg_thr_rise     (cfg_thr_rise),
     .cfg_thr_fall     (cfg_thr_fall),
     .cfg_offset       (cfg_offset),
@@ -536,6 +538,7 @@ module cdr_channel
     .edge_valid  (edge_valid),
     .dly_q       (dly_q),
     .top_restart (restart_q),
+    .cfg_restart (cfg_restart),
     .bist_end    (bist_end),
     .dl_wen      (dl_wen),
     .dl_waddr    (dl_waddr),

@@ -15,6 +15,7 @@ module chan_regs #(
   output logic [15:0]                         ring_out,
   output logic                                ring_out_frame,
   output logic                                cfg_valid,
+  output logic                                cfg_restart,
   output logic [7:0]                          cfg_thr_rise,
   output logic [7:0]                          cfg_thr_fall,
   output logic [23:0]                         cfg_offset,
@@ -83,10 +84,8 @@ module chan_regs #(
   logic [CONFIG_W-1:0]       config_bundle;
   logic [CONFIG_W-1:0]       core_config;
   logic [2:0]                core_command;
-  // The delay line restarts on the top's broadcast, not on this node's landing.
   /* verilator lint_off UNUSEDSIGNAL */
   logic                      core_landed;
-  logic                      core_restart;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                      core_reset;
   logic                      core_ready;
@@ -241,7 +240,7 @@ module chan_regs #(
     .core_command(core_command),
     .core_landed(core_landed),
     .cfg_valid(cfg_valid),
-    .cfg_restart(core_restart)
+    .cfg_restart(cfg_restart)
   );
 
   assign cfg_thr_rise = core_config[7:0];

@@ -6,7 +6,8 @@
 // clears the count of cycles since the last restart, and an output word is
 // fresh once that count covers the delay. After a core reset no word is fresh
 // until the top's first transfer has restarted the line, because that
-// transfer loads the NCO.
+// transfer loads the NCO, and the partition's own first transfer restarts it
+// too, so that freshness counts from whichever of the two lands later.
 module delay_match
   import cdr_pkg::*;
 (
@@ -18,6 +19,7 @@ module delay_match
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [DELAY_W-1:0] dly_q,
   input  logic               top_restart,
+  input  logic               cfg_restart,
   input  logic               bist_end,
   output logic               dl_wen,
   output logic [6:0]         dl_waddr,
@@ -57,7 +59,7 @@ module delay_match
     end
   end
 
-  assign restart = top_restart | bist_end | (dly_q != delay_prev);
+  assign restart = top_restart | cfg_restart | bist_end | (dly_q != delay_prev);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
