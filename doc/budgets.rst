@@ -273,13 +273,16 @@ The partition's constraints (``flow/sdc/cdr_channel.func.sdc`` and ``.bist.sdc``
 which differ only in their comments) set the partition's budgets, and
 ``signoff/cdr_channel.toml`` holds the same figures as ``[[timing.port]]`` entries,
 to which sign-off holds the constraints. The flow's stages read
-``flow/sdc/cdr_channel.impl.sdc``, the functional constraints with four budgets at
-the tighter figures of run p11 (``rst_core_sync_n`` minimum 40, ``edge_out`` 270,
-``tie_rec`` 100 and ``bist_err`` 445 ps). The layout of p11 was closed against
-those, and a run against the looser figures (trial p12) placed differently from
-its first stage on and ended at -6.8 ps of setup at SS in its own final report. A
-layout that meets the tighter figures meets the looser ones, so sign-off holds the
-partition to the budgets and the implementation keeps the margin. The top's own port budgets are the
+``flow/sdc/cdr_channel.impl.sdc``, the functional constraints with three output
+budgets at the tighter figures of run p11 (``edge_out`` 270, ``tie_rec`` 100 and
+``bist_err`` 445 ps) and the ring reset's maximum at 200 ps. The layout of p11 was
+closed against those, and a run against the looser figures (trial p12) placed
+differently from its first stage on and ended at -6.8 ps of setup at SS in its own
+final report. A layout that meets the tighter figures meets the looser ones, so
+sign-off holds the partition to the budgets and the implementation keeps the
+margin. The core reset's minimum is the budget itself (20 ps), because p11's
+40 ps was the looser figure for hold: built against it, p20 missed hold by 0.4 ps
+at SS from ``rst_core_sync_n`` to ``dl_ren_reg`` at sign-off. The top's own port budgets are the
 specification's (``signoff/groyne_cdr.limits.toml``), except the 1.6 ns on
 ``scan_out`` outside shift, which ``signoff/groyne_cdr.toml`` adds.
 
@@ -295,9 +298,9 @@ the top's sign-off slack instead. The check failed on five groups in the release
 candidate of t21 (section Figures). Both levels' figures are setup at SS and hold
 at FF in the functional mode, and the bist mode gives the same figures.
 
-The four budgets changed since (``rst_core_sync_n``, ``edge_out``, ``tie_rec``,
-``bist_err``) and the ring reset's maximum, since raised from 200 to 260 ps after
-trial t29 delivered 205.4 ps at ``u_chan7``, are met by the partition's layout, which
+The three output budgets changed since (``edge_out``, ``tie_rec``, ``bist_err``)
+and the ring reset's maximum, since raised from 200 to 260 ps after trial t29
+delivered 205.4 ps at ``u_chan7``, are met by the partition's layout, which
 was built against the former figures (``flow/sdc/cdr_channel.impl.sdc``). The
 figures below are from the release run of 044b517: ``make budgets`` on the top t33
 against the partition p19, and the top's own ports from t33's sign-off. Every

@@ -252,10 +252,10 @@ register file and reads it back so that block n's word is in the output register
 at E(n) + 9 + D, with D from the top's ``DELAY`` register (4 to 127; values
 below 4 act as 4). D is broadcast with the phase so that every partition sees a
 change in the same cycle. The line restarts when the top's first transfer after
-a core reset lands, which the top broadcasts with D (``bc_restart``), at the end
-of a BIST run, and when the ``DELAY`` register changes, also between values
-below 4. After a core reset no word is valid before that first restart. After a
-restart, an output word is marked valid only if it was written at or after the
+a core reset lands, which the top broadcasts with D (``bc_restart``), when the
+partition's own first transfer after a core reset lands, at the end of a BIST
+run, and when the ``DELAY`` register changes, also between values below 4. After
+a core reset no word is valid before the top's restart. After a restart, an output word is marked valid only if it was written at or after the
 restart, so stale or random contents never reach a record.
 
 Histograms
@@ -392,9 +392,9 @@ A ring reset alone returns every ring register to its reset value and abandons
 any packet and fetch in progress. When the ring leaves reset, every node sends
 its (reset) configuration to the core, so that the ring and the core agree
 again. The core's datapath, loop, histograms and buffers keep running. A BIST
-run and its result are kept too. ``bist_done`` and ``bist_fail`` read 0 during a
-ring reset and show the result again within 10 ``clk_ring`` cycles after
-``rst_ring_n`` is released.
+run and its result are kept too. ``bist_done`` and ``bist_fail`` read 0 from at
+most 5 ``clk_ring`` cycles after ``rst_ring_n`` falls, and show the result again
+within 10 ``clk_ring`` cycles after it is released.
 
 While a domain is in reset, no port behind it accepts a transfer. During a core
 reset the samples are ignored, ``tie_valid`` is low, and the ring nodes refuse
@@ -479,7 +479,8 @@ sets ``bist_done`` and, if any signature differs from the golden one,
 ``bist_fail``, both registered on ``clk_ring``. ``bist_done`` rises within 7
 ``clk_ring`` cycles of the end of the run, and ``bist_fail`` is valid in every
 cycle in which ``bist_done`` reads 1. A start clears both in the same
-``clk_ring`` cycle. The eight
+``clk_ring`` cycle. A start that lands within 3 ``clk_ring`` cycles of the end of
+a run can keep that run's result from reaching the pins. The eight
 signatures, the golden one and the cycle count are readable by fetch at the top.
 
 During a run the collars give every macro to the controller, so capture,
