@@ -7,6 +7,14 @@ Each fault that could be shown is listed below with its failing case, the fix
 that went into the specification and the test or run that covers it. A second
 reading of the plan against the statement of work gave cases S1 to S4.
 
+Two faults that the bench later showed (C1 and C2) changed the architecture: a
+restart of the delay lines broadcast from the top, and a coherent crossing of
+the BIST status pair. Their repair was reviewed the same way, from the
+specification and the change alone, with the reset cases simulated and the
+bounds on first landings and on the BIST pins recomputed (9, 10 and 7
+``clk_ring`` cycles, which held at 7.9, 9.0 and 5.2 worked out). That reading
+gave C3.
+
 These budgets were recomputed and held: 4,728 um2 of macros in a partition, a
 partition core of 88 x 176 um at 52.5% and exactly 2:1, the row of eight
 partitions (774 um) beside the keep-out, about 320 horizontal wires in the top
@@ -137,6 +145,39 @@ phase broadcast within 12 cycles and BIST in about 10,240 cycles.
        their defaults while the ring keeps the programmed values.
      - medium
      - Every node resends its whole configuration when the core leaves reset,
-       records stay invalid until all have landed, and a ring reset sends the
-       reset values.
-     - Bench runs ``reset_core`` and ``reset_ring``.
+       a partition's records stay invalid until its own and the top's first
+       transfers have landed (C1), and a ring reset sends the reset values.
+     - Bench runs ``reset_core``, ``reset_ring`` and ``reset_cut``.
+   * - C1
+     - A core reset that meets a partition's configuration transfer: the
+       request stays up across the reset, the partition lands about two
+       cycles after leaving reset and restarts its line and validates its
+       records on that alone, ten cycles before the top's first transfer loads
+       the NCO. Channel 7's slots were valid from R0 + 25 with tie_valid low
+       until R0 + 30.
+     - high
+     - The top broadcasts its first landing after a core reset with D
+       (``bc_restart``), every line restarts on it in the same cycle, and no
+       word is fresh after a core reset before it comes.
+     - Bench run ``reset_cut`` (four such resets).
+   * - C2
+     - ``bist_done_core`` and ``bist_fail_core`` change in one core cycle but
+       cross through separate synchronizers. With the done path at 300 ps,
+       the fail path at 340 ps and a ring edge at 320 ps, a failing run read
+       done 1 and fail 0 for one ring cycle, and at a start fail fell a cycle
+       before done.
+     - high
+     - The ring side shows done after three synchronized cycles of it, takes
+       fail from the middle one and holds it until done falls.
+     - ``scripts/bist_status.py`` (6,420 cases over both skews and the ring
+       phase); bench runs ``bist``, ``bist_stuck`` and ``bist_addr``.
+   * - C3
+     - With the lines restarting on the top's broadcast alone, a partition
+       whose own transfer lands after the top's (the top's cut by the reset)
+       validates records four cycles after its landing from words found with
+       the reset thresholds: 27 slots in channel 0 against 18 before.
+     - medium
+     - The line also restarts on the partition's own first landing, so
+       freshness counts from the later of the two.
+     - Bench runs ``reset_core`` and ``reset_cut``; the reviewing simulation
+       (not in the repository).
