@@ -179,5 +179,5 @@ phase broadcast within 12 cycles and BIST in about 10,240 cycles.
      - medium
      - The line also restarts on the partition's own first landing, so
        freshness counts from the later of the two.
-     - Bench runs ``reset_core`` and ``reset_cut``; the reviewing simulation
-       (not in the repository).
+     - No bench run. The review's own simulation gave the figures and is not
+       kept.
