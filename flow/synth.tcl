@@ -82,7 +82,15 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell [lindex $::env(MIN_BUFFER) 0]"
 puts $handle "set_load 3.898"
 close $handle
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty {*}$dont_use -constr $constraints -D $::env(CLOCK_PERIOD_PS)
+# The top maps against a delay target of its own. The stock speed script sets none,
+# and the top's loop paths came out 95 ps slower after a change of a few registers
+# elsewhere; the default script's delay mode with 240 ps kept for wires and the clock
+# tree put them back at +72 ps in synthesis.
+if {[info exists ::env(ABC_DELAY_TARGET)]} {
+  abc {*}$liberty {*}$dont_use -constr $constraints -D $::env(ABC_DELAY_TARGET)
+} else {
+  abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty {*}$dont_use -constr $constraints -D $::env(CLOCK_PERIOD_PS)
+}
 
 # clean-up
 splitnets

@@ -85,14 +85,16 @@ top_run = $(TOP_OPENROAD) $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 # synthesis
 # The partition stays a black box with the ports of its RTL, and the register copies
 # that feed each partition are kept apart.
+ABC_DELAY_TARGET := 650
+
 $(TOP_BUILD)/synth/inputs.md5: $(TOP_RTL) flow/synth.tcl flow/config.mk FORCE
-	$(call stamp,)
+	$(call stamp,'ABC_DELAY_TARGET=$(ABC_DELAY_TARGET)')
 
 $(TOP_BUILD)/synth/netlist.v: $(TOP_BUILD)/synth/inputs.md5
 	@echo "synthesis: groyne_cdr"
 	@DESIGN=groyne_cdr OUT_DIR=$(@D) RTL_FILES='$(TOP_RTL)' RTL_INCLUDE=rtl BLACKBOXES=cdr_channel \
 	CELL_LIBS='$(SLOW_CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' DFF_LIB='$(DFF_LIB)' DONT_USE='$(DONT_USE)' \
-	TIE_HI='$(TIE_HI)' TIE_LO='$(TIE_LO)' MIN_BUFFER='$(MIN_BUFFER)' CLOCK_PERIOD_PS=888 \
+	TIE_HI='$(TIE_HI)' TIE_LO='$(TIE_LO)' MIN_BUFFER='$(MIN_BUFFER)' CLOCK_PERIOD_PS=888 ABC_DELAY_TARGET=$(ABC_DELAY_TARGET) \
 	yosys -q -l $(@D)/synth.log -c flow/synth.tcl > /dev/null 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/cells.txt
 
