@@ -240,7 +240,9 @@ its edge is valid and the record is valid, and a slot that is not valid is all
 zero. ``tie_rec_valid`` is high when no BIST run is active and the record's
 edge word was written to the delay-match line at or after the last restart of
 the line (see below). After a core reset a partition's records stay invalid
-until its own and the top's first transfers have landed. The top drives channel
+until its own and the top's first transfers have landed. Its first valid records
+can still hold edges found with the reset thresholds, from at most the nine
+blocks that entered its input register before its own first transfer landed. The top drives channel
 c's record on ``tie_data[64c + 63 : 64c]`` and ``tie_valid`` as the AND of the
 eight record valid bits, the top's own configured flag and no BIST run.
 

@@ -392,7 +392,7 @@ No pattern set exists yet: no ATPG was run, so fault coverage is not known.
 What was simulated
 ------------------
 
-The bench (``tb/groyne_cdr_tb.sv``) runs eleven tests at both levels. The top's
+The bench (``tb/groyne_cdr_tb.sv``) runs twelve tests at both levels. The top's
 sign-off runs it on the RTL of the whole block (``design.json``), and the
 partition's sign-off runs the same bench with the eight partitions as its
 design (``designs/cdr_channel.json``). The gate-level runs repeat it on each
@@ -429,11 +429,25 @@ partitions stay RTL in those runs.
      - with ``test_mode`` high for 240 cycles, every partition gives the same
        records in the 224 cycles from the 17th on, and a core reset recovers
      - pass, sign-off of p7 and t20
+   * - ``reset_cut`` (bench)
+     - RTL, both levels
+     - four core resets cut into partition 7's configuration transfer: no slot
+       is valid in any channel before ``tie_valid`` rises, and with D = 11
+       every channel's first valid slot comes with it
+     - pass, sign-off of p22 and t35
+   * - ``scripts/bist_status.py``
+     - ``top_regs`` alone, Verilator
+     - the BIST status crossing with the done and fail paths 300 and 340 ps
+       after their core edge and the other way round, over the ring phase in
+       5 ps steps (6,420 cases): ``bist_fail`` valid whenever ``bist_done``
+       reads 1 at the end of a run and at the next start, and the result shown
+       again 5 ring edges after a ring reset
+     - pass
    * - the other seven bench runs
      - RTL, both levels
      - function, with ``test_mode`` and ``scan_en`` low
      - pass, sign-off of p7 and t20
-   * - all eleven runs, gate level
+   * - all twelve runs, gate level
      - synthesized and final netlists of p7 and of t20
      - the BIST pipeline and the collars in the netlists, without delays
      - 22 of 22 at each level
