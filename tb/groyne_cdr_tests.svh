@@ -961,8 +961,16 @@
     summary(mark, "reset_ring: loop, capture buffer, edge-time pointer and histograms keep running through the ring reset");
   endtask
 
-  // Core reset while partition 7's configuration transfer is under way: no slot may be
-  // valid before tie_valid rises, and with D = 11 every channel's first one comes with it
+  // Any valid slot in channel c's record
+  function automatic bit record_busy(int c);
+    for (int k = 0; k < 4; k++) begin
+      if (tie_data[64*c + 16*k + 15] === 1'b1) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Core resets cut into partition 7's configuration transfer and then into the top's: no slot
+  // may be valid before tie_valid rises, and with D = 11 every channel's first one comes with it
   task automatic test_reset_cut();
     int mark;
     int waited;
@@ -970,6 +978,7 @@
     longint start;
     longint rose;
     longint first_slot [8];
+    int busy [8];
     packet_t packet;
     bit got;
 
@@ -1048,6 +1057,99 @@
       wait_configured(9'h1FF);
       read_expect(8, REG_OFFSET, 32'h26FB, "OFFSET written as the core reset began");
       summary(mark, $sformatf("reset_cut %0d: after a core reset cut into partition 7's transfer, no slot is valid before tie_valid and all come with it", round));
+    end
+
+    // Thresholds that find no edge in a wave between 60 and 200
+    mark = errors;
+    for (int c = 0; c < 8; c++) begin
+      wave[c].low = 60;
+      wave[c].high = 200;
+      batch_add(1 + c, 1'b1, REG_THRESH, {16'h0, 8'd5, 8'd250}, '1);
+    end
+    batch_run("THRESH written for the top's cut");
+    wait_configured(9'h1FF);
+    wait_core(50);
+    for (int c = 0; c < 8; c++) busy[c] = 0;
+    for (int i = 0; i < 100; i++) begin
+      wait_core(1);
+      for (int c = 0; c < 8; c++) begin
+        if (record_busy(c)) busy[c]++;
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (busy[c] != 0) error($sformatf("reset_cut: channel %0d finds edges in %0d of 100 blocks with T_hi 250 and T_lo 5", c, busy[c]));
+    end
+    summary(mark, "reset_cut: with T_hi 250 and T_lo 5 no channel finds an edge in the wave between 60 and 200");
+
+    // The core reset now cuts the top's transfer, so the top lands first and every partition
+    // later. Only blocks that met the reset thresholds (144 and 112) before a partition's own
+    // transfer landed can give edges, and its own restart must keep them to nine.
+    for (int round = 5; round <= 6; round++) begin
+      longint first_busy [8];
+      longint last_busy [8];
+
+      mark = errors;
+      waited = 0;
+      while (tie_valid !== 1'b1 && waited < 500) begin
+        wait_core(1);
+        waited++;
+      end
+      wait_core(50);
+      if (tie_valid !== 1'b1) error($sformatf("reset_cut %0d: tie_valid low before the reset", round));
+
+      // LOAD_PHASE write, cut as the top node takes its second data word
+      @(posedge clk_ring);
+      ring_send(0, 1'b1, REG_LOAD_PHASE, 32'h400000);
+      repeat (3) @(posedge clk_ring);
+      rst_core_n = 1'b0;
+      repeat (30) @(posedge clk_core);
+      #0.2;
+      rst_core_n = 1'b1;
+      release_at = core_edge;
+      start = release_at + 4;
+
+      // Blocks with a valid slot, per channel
+      rose = -1;
+      for (int c = 0; c < 8; c++) begin
+        busy[c] = 0;
+        first_busy[c] = -1;
+        last_busy[c] = -1;
+      end
+      for (int i = 0; i < 200; i++) begin
+        wait_core(1);
+        if (rose < 0 && tie_valid === 1'b1) rose = core_edge;
+        for (int c = 0; c < 8; c++) begin
+          if (record_busy(c)) begin
+            busy[c]++;
+            if (first_busy[c] < 0) first_busy[c] = core_edge;
+            last_busy[c] = core_edge;
+          end
+        end
+      end
+      $display("reset_cut %0d: tie_valid rose at R0 + %0d, blocks with valid slots %0d %0d %0d %0d %0d %0d %0d %0d",
+               round, rose - start, busy[0], busy[1], busy[2], busy[3], busy[4], busy[5], busy[6], busy[7]);
+      if (rose < 0) error($sformatf("reset_cut %0d: tie_valid not high within 200 cycles of the release", round));
+      for (int c = 0; c < 8; c++) begin
+        if (first_busy[c] >= 0 && (rose < 0 || first_busy[c] < rose)) begin
+          error($sformatf("reset_cut %0d: channel %0d slot valid at R0 + %0d while tie_valid is low", round, c,
+                          first_busy[c] - start));
+        end else if (first_busy[c] >= 0 && first_busy[c] != rose) begin
+          error($sformatf("reset_cut %0d: channel %0d first valid slot at R0 + %0d, tie_valid rose at R0 + %0d", round, c,
+                          first_busy[c] - start, rose - start));
+        end
+        if (busy[c] > 9 || last_busy[c] - first_busy[c] > 8) begin
+          error($sformatf("reset_cut %0d: channel %0d has valid slots in %0d blocks from R0 + %0d to R0 + %0d, at most 9 may hold edges of the reset thresholds",
+                          round, c, busy[c], first_busy[c] - start, last_busy[c] - start));
+        end
+      end
+
+      ring_collect(packet, got);
+      if (!got || !header_matches(packet, 0, 1'b1, REG_LOAD_PHASE) || !packet.head[10] || packet.head[9]) begin
+        error($sformatf("reset_cut %0d: LOAD_PHASE write answered with header %h", round, packet.head));
+      end
+      wait_configured(9'h1FF);
+      read_expect(0, REG_LOAD_PHASE, 32'h400000, "LOAD_PHASE written as the core reset began");
+      summary(mark, $sformatf("reset_cut %0d: after a core reset cut into the top's transfer, edges of the reset thresholds reach at most 9 blocks of every channel", round));
     end
     quiet();
   endtask
