@@ -221,7 +221,7 @@ include flow/checks.mk
 # a failing step stops nothing that does not read its results, and the target fails
 # at the end if any step failed or did not run.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-SIGNOFF_CHECKS := chains scan-shift flat-timing targets ir-spread budgets xcheck
+SIGNOFF_CHECKS := chains scan-shift flat-timing targets ir-spread budgets xcheck bist-status
 SIGNOFF_STEPS := level-cdr_channel level-groyne_cdr $(SIGNOFF_CHECKS)
 SIGNOFF_JOBS ?= 6
 
@@ -251,11 +251,14 @@ signoff-level-groyne_cdr: final-groyne_cdr signoff-level-cdr_channel
 
 $(addprefix signoff-,chains scan-shift targets): final-cdr_channel final-groyne_cdr
 $(addprefix signoff-,flat-timing ir-spread budgets): signoff-level-cdr_channel signoff-level-groyne_cdr
-$(addprefix signoff-,$(filter-out xcheck,$(SIGNOFF_CHECKS))): signoff-%:
+$(addprefix signoff-,$(filter-out xcheck bist-status,$(SIGNOFF_CHECKS))): signoff-%:
 	$(call signoff_step,$*,$(MAKE) --no-print-directory $*)
 
 signoff-xcheck:
 	$(call signoff_step,xcheck,python3 scripts/xcheck.py)
+
+signoff-bist-status:
+	$(call signoff_step,bist-status,python3 scripts/bist_status.py)
 
 clean:
 	rm -rf $(foreach design,$(DESIGNS),$(BUILD)/$(design)) $(BUILD)/groyne_cdr

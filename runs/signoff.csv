@@ -3,19 +3,19 @@ cdr_channel,bench_bist_cycles,10273
 cdr_channel,bench_blocks_per_cycle,1
 cdr_channel,bench_cycles,8567
 cdr_channel,bench_edges_per_cycle,4
-cdr_channel,cell_area_um2,5314.58
+cdr_channel,cell_area_um2,5380.25
 cdr_channel,core_area_um2,19315.6
 cdr_channel,die_area_um2,20603.3
 cdr_channel,excepted_endpoints,1120
 cdr_channel,exceptions,21
-cdr_channel,hold_slack_ns,0.005606
+cdr_channel,hold_slack_ns,0.006503
 cdr_channel,max_delays_ns,0.88889
 cdr_channel,period_ns,0.88889
-cdr_channel,power_mw,70.8006
-cdr_channel,setup_slack_ns,0.000894
-cdr_channel,synth_cells,35501
-cdr_channel,timed_endpoints,34715
-cdr_channel,wire_length_um,246463
+cdr_channel,power_mw,70.9319
+cdr_channel,setup_slack_ns,0.011172
+cdr_channel,synth_cells,36054
+cdr_channel,timed_endpoints,34733
+cdr_channel,wire_length_um,249087
 groyne_cdr,bench_bist_cycles,10273
 groyne_cdr,bench_blocks_per_cycle,1
 groyne_cdr,bench_cycles,8567
