@@ -212,6 +212,22 @@ module groyne_cdr_tb;
     end
   end
 
+  // BIST window on tie_data
+  // Every slot must read zero while the partitions run. They take the command two register stages after the
+  // top and tie_data lags their record register by one, so the slots are zero from four cycles after the
+  // latest landing to four cycles after the top's earliest end of the run. The window keeps four cycles of
+  // slack inside both ends.
+  longint slots_zero_from;
+  longint slots_zero_until;
+
+  task automatic watch_bist_slots();
+    longint landing;
+    @(bist_written);
+    landing = longint'($ceil(BIST_LANDING_RING_CYCLES * RING_PERIOD / core_period));
+    slots_zero_from = bist_write_edge + landing + 8;
+    slots_zero_until = bist_write_edge + BIST_RUN_CYCLES;
+  endtask
+
   realtime bist_done_rose;
 
   always @(posedge bist_done) bist_done_rose = $realtime;
@@ -797,6 +813,16 @@ module groyne_cdr_tb;
       error($sformatf("tie_valid high %0d edges into a window where no record may be valid, channel 0 record %h",
                       core_edge - valid_low_from, tie_data[63:0]));
       valid_low_from = -1;
+    end
+    if (slots_zero_from >= 0 && core_edge >= slots_zero_from && core_edge <= slots_zero_until && tie_data !== '0) begin
+      for (int c = 0; c < 8; c++) begin
+        if (tie_data[64*c +: 64] !== '0) begin
+          error($sformatf("channel %0d record %h %0d edges into a BIST run, where every slot must be zero", c,
+                          tie_data[64*c +: 64], core_edge - slots_zero_from));
+          slots_zero_from = -1;
+          break;
+        end
+      end
     end
     if (tie_valid !== valid_before) begin
       if (tie_valid === 1'b1) valid_rose = core_edge;
@@ -1655,7 +1681,10 @@ module groyne_cdr_tb;
     // Every read returns its request, so the run fails, alike in every partition
     mark = errors;
     started = core_edge;
-    ring_write(0, REG_BIST_CTRL, 32'h1);
+    fork
+      ring_write(0, REG_BIST_CTRL, 32'h1);
+      watch_bist_slots();
+    join
     wait_bist_done(started, bist_write_time, taken);
     if (taken < 0) error("bist_done not within 40,000 cycles in test_mode");
     check(bist_fail === 1'b1, "bist: bist_fail rises after a run in test_mode");
@@ -1776,6 +1805,8 @@ module groyne_cdr_tb;
     edge_hold = '0;
     valid_low_from = -1;
     valid_low_until = -1;
+    slots_zero_from = -1;
+    slots_zero_until = -1;
     same_check = 1'b0;
     same_always = 1'b0;
     same_busy = 0;

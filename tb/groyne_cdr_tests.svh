@@ -1196,6 +1196,7 @@
     wave[0].jitter_period = 211.0;
     for (int c = 1; c < 8; c++) wave[c] = ((c % 2) == 0) ? clock_wave(4.0, 0.3 * c, c) : data_wave(4.0, 0.3 * c, c);
     lane_on = 8'hFF;
+    set_delay(40);
     load_idle(24'h1F0000, 24'h400000);
     start_traffic();
     wait_core(400);
@@ -1213,6 +1214,9 @@
     hist_counting = '0;
     // tie_valid must be low from shortly after the latest landing of the command to the earliest end of the
     // run. Neither end is taken from bist_done, whose crossing latency is only bounded.
+    // The delay line restarts as the run ends, so the low window is held D cycles longer, until a word
+    // written after the restart can have come through. A long D puts the end of the run in the window
+    // even when the command lands late.
     started = core_edge;
     fork
       ring_write(0, REG_BIST_CTRL, 32'h1);
@@ -1223,8 +1227,9 @@
         window_from = bist_write_edge + landing + 4;
         window_until = bist_write_edge + BIST_RUN_CYCLES;
         valid_low_from = window_from;
-        valid_low_until = window_until;
+        valid_low_until = window_until + model.delay;
       end
+      watch_bist_slots();
     join
     wait_core(1000);
     ring_write(0, REG_BIST_CTRL, 32'h1);
@@ -1338,7 +1343,10 @@
 
     // Run
     started = core_edge;
-    ring_write(0, REG_BIST_CTRL, 32'h1);
+    fork
+      ring_write(0, REG_BIST_CTRL, 32'h1);
+      watch_bist_slots();
+    join
     wait_bist_done(started, bist_write_time, taken);
     if (taken < 0) error("bist_done not within 40,000 cycles");
     check(bist_fail === 1'b1, "bist: bist_fail rises with faulty macros");
