@@ -411,7 +411,9 @@ partitions stay RTL in those runs.
    * - ``bist`` (bench)
      - RTL, both levels
      - a run against traffic ends in 10,273 cycles, a second start is
-       ignored, every signature equals the golden one, bins read 0 after the
+       ignored, every signature equals the golden one, every ``tie_data`` slot
+       is zero and ``tie_valid`` low during the run, ``bist_done`` rises within
+       7 ``clk_ring`` cycles of its latest possible end, bins read 0 after the
        run and records are valid again. Then, with ``test_mode`` high, every
        edge-time buffer read returns the parity of its address, the histogram
        banks of all partitions read back the same words, and a BIST run gives
@@ -431,9 +433,11 @@ partitions stay RTL in those runs.
      - pass, sign-off of p7 and t20
    * - ``reset_cut`` (bench)
      - RTL, both levels
-     - four core resets cut into partition 7's configuration transfer: no slot
-       is valid in any channel before ``tie_valid`` rises, and with D = 11
-       every channel's first valid slot comes with it
+     - four core resets cut into partition 7's configuration transfer and two
+       into the top's: no slot is valid in any channel before ``tie_valid``
+       rises, with D = 11 every channel's first valid slot comes with it, and
+       when every partition lands after the top, each channel shows edges found
+       with the reset thresholds in at most nine blocks
      - pass, sign-off of p22 and t35
    * - ``scripts/bist_status.py``
      - ``top_regs`` alone, Verilator

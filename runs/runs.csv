@@ -130,3 +130,8 @@ t31,groyne_cdr,4,eco,,-28.5,-136.0,0.0,,,222452,
 t32,groyne_cdr,4,final,,4.2,0.0,6.9,,,222452,
 p19,cdr_channel,4,final,40127,12.7,0.0,7.7,,0,19316,5380
 t33,groyne_cdr,4,final,29376,5.8,0.0,6.9,,0,222452,3741.5
+p20,cdr_channel,4,final,40094,7.9,0.0,3.5,,0,19316,5388
+t34,groyne_cdr,4,route,,-161.6,-13839.5,-2.2,0.00,0,222452,
+p22,cdr_channel,4,final,40656,11.2,0.0,6.5,,0,19316,5447
+t35,groyne_cdr,4,route,,-126.5,-11430.2,-1.0,0.00,0,222452,
+t35,groyne_cdr,4,final,29858,-25.1,-144.5,11.2,,0,222452,
