@@ -308,7 +308,10 @@ partition pin group passes at both ends in all eight copies, the least margins
 +2.4 ps on the samples' maximum and +6.9 ps on ``ring_out``'s minimum, both at
 ``u_chan1``. The partition's slack is its own session's worst pin of the group
 against the budget (run record "Release run of 044b517"). Trial t30 read the same
-figures.
+figures. On release 1.2 the check fails on five groups of top t35 against partition
+p22 (the samples' and ``bc_freq``'s maximum, both resets' maximum and ``bist_err``'s
+minimum), which ``signoff/pending`` lists with their figures; flat timing passes
+every path across those pins.
 
 .. list-table:: Budgets and both levels against them (ps; release run of 044b517, top t33 and partition p19)
    :header-rows: 1

@@ -2,9 +2,12 @@ Integration notes
 =================
 
 groyne-cdr is delivered as one hard macro, ``groyne_cdr``, that contains its
-eight ``cdr_channel`` partitions. The figures here come from the release run of
-release 1.1, partition run p19 and top run t33 (Release run of 044b517). The
-partition is signed off and the top is not (section Sign-off).
+eight ``cdr_channel`` partitions. The section Sign-off gives the figures of
+release 1.2, partition run p22 and top run t35 (Release run of release 1.2). The
+other figures here come from release 1.1, partition run p19 and top run t33
+(Release run of 044b517), and were not measured again on release 1.2, whose
+partitions gained one input (``bc_restart``, on the north edge beside the
+broadcast). The partition is signed off and the top is not.
 
 Pins and edges
 --------------
@@ -208,43 +211,42 @@ exist yet.
 Sign-off
 --------
 
-The figures here are from the clean ``make signoff`` of release commit 044b517
-(runs p19 and t33).
+The figures here are from release 1.2 (runs p22 and t35).
 
-The partition is signed off. The sign-off of run p19 ends SIGNOFF PASS, with
-29 checks passed and the rest not applicable. Its IR drop meets the share of
-0.5% (0.445% on VDD and 0.433% on VSS), and its timing meets every mode and
-corner (setup +12.9 ps at SS, hold +7.7 ps at FF).
+The partition is signed off. The sign-off of run p22 ends SIGNOFF PASS, with
+28 checks passed and the rest not applicable. Its IR drop meets the share of
+0.5% (0.461% on VDD and 0.433% on VSS), and its timing meets every mode and
+corner (setup +11.2 ps at SS, hold +6.5 ps at FF).
 
-The top is not signed off. The sign-off of run t33 ends SIGNOFF OPEN. It passes
-29 checks, among them slack in every mode and corner (setup +5.8 ps at SS, hold
-+6.9 ps at FF), clocks (clock slew 34.3 ps at TT, port skew), electrical (worst
-slew 44.6 ps against the partition views' 50 ps at SS), DRC, LVS, equivalence,
-crossings, gate-level simulation, coverage, mutants and the levels check, which
-finds the partition signed off. The open item stands with its figures in
-``signoff/pending``.
+The top is not signed off. Its sign-off misses setup by 25.1 ps at SS in func
+and bist, on the phase detector's sum, and keeps the IR share's ``tool:`` row.
+The open items stand with their figures in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Item
-     - State in run t33
+     - State in run t35
+   * - top setup
+     - -25.1 ps at SS in func and bist, 23 of 7,356 endpoints
+       (``u_phase_detect.error_sum_q[2][8]`` to ``sum_q[25]``)
    * - top IR drop
-     - 4.09% on VDD at ``u_chan4`` and 4.21% on VSS at ``u_chan2`` against
+     - 4.10% on VDD at ``u_chan4`` and 4.22% on VSS at ``u_chan2`` against
        2.5%, with each partition's whole current entering at one node at its
        centre, a limit of the sign-off tool's solver. With the current spread
-       along the pins, 1.39% on VDD and 2.35% on VSS, which passes
+       along the pins, 1.45% on VDD and 2.50% on VSS, which passes at the limit
        (``scripts/ir_spread.py``).
+   * - port budgets
+     - t35 delivers outside five of the partition's budgets (``make budgets``)
 
-Flat timing, a project check, passes in every mode with setup +7.0 ps at SS and
-hold +7.7 ps at FF in func and bist, and setup +818.2 ps and hold +7.7 ps in
-shift (run t33). Sign-off does not judge flat timing, the partition's Liberty
-views against its layout, or whether the two levels' budgets match. The budget
-check, another project check, finds what the top delivers at every partition pin
-within the partition's budgets in all eight copies at both ends, with the least
-margin +2.4 ps on the samples' maximum at ``u_chan1`` (Port budgets, section
-Budget table). The SRAMs are
+Flat timing, a project check, misses setup by 25.1 ps at SS in func and bist on
+the same sum paths and passes every path across the partition pins, with hold
++6.5 ps at FF; shift passes with setup +811.5 ps and hold +6.5 ps (run t35).
+Sign-off does not judge flat timing, the partition's Liberty views against its
+layout, or whether the two levels' budgets match. The budget check, another
+project check, finds five partition pin groups outside their budgets on t35 (Port
+budgets, section Budget table, gives release 1.1's figures). The SRAMs are
 the platform's fakeram macros, with typical-only timing views that the
 constraints widen by a 10% derate, so every timing figure at or inside a
 partition that passes through a macro is an estimate, as is every power and IR

@@ -57,7 +57,16 @@ Sign-off::
 
     fail setup/func/SS: -0.025061 ns (at least 0), u_phase_detect.error_sum_q[2][8]_reg/QN to u_phase_detect.sum_q[25]_reg/D; 23 of 7356 endpoints miss, by 0.1385 ns in all
 
-@@TOP_SIGNOFF@@
+    SIGNOFF FAIL groyne_cdr (not signed off): 27 passed; failed: slack; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    fail drop/VDD: 4.102 % (at most 2.5), 28.7 mV at u_chan4 (511.92, 103.227) [open: tool: ...]
+    fail drop/VSS: 4.2217 % (at most 2.5), 29.6 mV at u_chan2 (287.28, 102.843) [open: tool: ...]
+
+Hold passed at +9.1 ps at FF, clocks (slew 40.0 ps at TT), electrical, DRC (0
+markers), LVS, equivalence, crossings, gate-level simulation, coverage (99.9% lines,
+99.2% branches), mutants (29 of 30, 20 of 20 in control, the survivor being
+``rtl/lane_select.sv``'s known one) and the levels check passed. 579.7 mW on the
+workload at TT. The ``tool:`` row was tried again with signoff 1.6d and reads as in
+t33.
 
 Project checks
 --------------
@@ -78,7 +87,7 @@ Project checks
        345.4 against 275 (``u_chan1``), ``rst_ring_sync_n`` max 359.9 against 260
        (``u_chan7``), ``bist_err`` min -97.2 against -80 (``u_chan4``)
    * - IR spread
-     - @@IRSPREAD_ROW@@
+     - pass: 1.45% on VDD and 2.50% on VSS (at most 2.5%)
 
 .. list-table:: Release 1.1 against release 1.2 (sign-off, ps)
    :header-rows: 1
@@ -91,7 +100,7 @@ Project checks
      - +11.2 / +6.5
    * - top setup SS / hold FF
      - +5.8 / +6.9
-     - -25.1 / @@TOP_HOLD_FF@@
+     - -25.1 / +9.1
    * - flat setup SS / hold FF
      - +7.0 / +7.7
      - -25.1 / +6.5
@@ -99,6 +108,8 @@ Project checks
      - 17,792 / 29,376
      - 17,059 / 29,858
 
+``make handoff`` packed both levels from the same databases (exit status 0).
+
 Not done: a second attempt at the sum paths (a third delay cell where the output
-has the room, or a changed netlist), new budgets from t35, the hand-off check of
-``signoff run --release``.
+has the room, or a changed netlist), new budgets from t35, and ``signoff run
+--release``, since the top is not signed off.
