@@ -107,10 +107,10 @@ and in its runs holds a core reset alone for 12 to 50 ``clk_core`` cycles.
 Shorter pulses were not simulated.
 
 After the release, read ``STATUS`` of each node until it shows the core out of
-reset and configured before sending commands or fetches, which are refused
-until then. ``ring_out`` carries the nodes' power-up state until the ring reset
-has reached them, four ``clk_ring`` edges after its release, and means nothing
-before that.
+reset and configured before sending commands, which are refused until then. A
+fetch is refused only while the core is in reset. ``ring_out`` carries the
+nodes' power-up state until the ring reset has reached them, four ``clk_ring``
+edges after its release, and means nothing before that.
 
 ``test_mode``, ``scan_en`` and ``scan_in[33:0]`` must be held low in function and
 BIST, because the constraints of both modes assume them at 0.
