@@ -26,6 +26,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set data_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk_ring] -filter "lib_pin_name == D"]
 set_false_path -hold -from [get_clocks clk_core] -to $data_pins
 
+# The partitions hold both reset pins at 1 in shift (their own shift constraints), so no
+# hold check ends there. Their views carry the ring domain's capture of the core reset
+# as a clk_ring hold arc on the pin, which the exception above does not name, and the
+# stages padded it with up to six buffers that the functional mode then paid for in
+# setup (rst_core_sync_n into u_chan1 in run t35). The functional hold on the pins stays.
+set_false_path -hold -to [get_pins {u_chan*/rst_core_sync_n u_chan*/rst_ring_sync_n}]
+
 # test controls
 # The tester holds scan_en and test_mode high for the whole shift.
 set_case_analysis 1 [get_ports test_mode]
