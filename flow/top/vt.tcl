@@ -243,17 +243,19 @@ slack_line "shift"
 puts $report "swapped: [dict size $swapped] cells"
 
 # clock delay at registers that still miss
-# A top register whose D pin still misses setup after the swaps, by less than
-# skew_max ps, gets a delay cell on its clock pin if the paths from its output have
-# skew_out ps of slack and its D and SI pins skew_room ps of hold at FF, in the
-# functional mode and in shift. In trial t16 the phase detector's sum_q[24] register
-# (all SLVT) read -3.7 ps at D, +24.3 ps after Q and +114.9 ps of hold; a BUFx2 there
-# gave +3.4 ps once routed and extracted. A miss of skew_max up to twice that gets two
-# cells in series, where the paths from the output have skew_out ps more and the hold
-# 10 ps more: in trial t29, with the broadcast clone back at its arrival before the
-# cut, sum_q[24] read -11.8 ps at D, +66.4 ps after Q and +120.5 ps of hold.
+# A top register whose D pin still misses setup after the swaps gets delay cells on its
+# clock pin, one for each skew_gain ps of the miss and at most skew_cells, if the paths
+# from its output have skew_out ps of slack a cell and its D and SI pins skew_room ps
+# of hold at FF, 10 ps more for each further cell, in the functional mode and in shift.
+# On the final layout of run t35, one BUFx2 at the clock pin of the phase detector's
+# sum_q[24] register took its D pin from -15.1 to +1.0 ps and its output's paths from
+# +32.8 to +14.2 ps, and two at sum_q[25] took -25.1 to +6.3 ps and +46.6 to +10.8 ps,
+# with 9 to 10 ps of hold a cell at FF (placement estimates on the new nets): 15.7 to
+# 16.1 ps a cell at D and 17.5 to 18.6 ps after Q. The earlier rule, one cell to a
+# 10 ps miss and two to 20 ps, had left both.
 set skew_cell BUFx2_ASAP7_75t_L
-set skew_max 10
+set skew_gain 15.5
+set skew_cells 3
 set skew_out 20
 set skew_room 30
 set si_hold [dict create]
@@ -426,8 +428,8 @@ foreach miss $misses {
   set out [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max]
   set hold [get_property $pin slack_min]
   set shift_hold [expr {[dict exists $si_hold $name] ? [dict get $si_hold $name] : "over $skew_room"}]
-  set cells [expr {-$slack < $skew_max ? 1 : 2}]
-  set taken [expr {-$slack < 2 * $skew_max && $out > $skew_out * $cells && $hold > $skew_room + 10 * ($cells - 1)
+  set cells [expr {max(1, int(ceil(-$slack / $skew_gain)))}]
+  set taken [expr {$cells <= $skew_cells && $out > $skew_out * $cells && $hold > $skew_room + 10 * ($cells - 1)
                    && ![dict exists $si_hold $name]}]
   puts $report [format "skew: %s D %.1f ps, after Q %.1f ps, hold %.1f ps, shift hold %s: %s" $name $slack $out $hold \
     $shift_hold [expr {$taken ? "delayed by $cells cells" : "left"}]]
