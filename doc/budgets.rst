@@ -183,7 +183,9 @@ The views carry what the top needs to time and repair against them as written:
 * A ``max_capacitance`` on each of the 167 outputs, the driving cell's limit less
   the partition's own wire and pins (90.3 to 92.0 fF).
 
-The top reads these views in every stage and in sign-off. Timed with them on the
+Sign-off reads these views, and so does the top's final report. The stages from
+placement to the ECO read budget views made from them (next section). Timed with
+them on the
 release 1.0 top, the paths into the partitions read 7 to 29 ps less setup at SS
 than flat timing, and up to 4 ps more hold at FF. The top's repairs therefore add
 5 ps of hold uncertainty on paths captured in a partition and nothing for setup,
@@ -208,6 +210,69 @@ outputs 55 to 95 ps after its edge, which leaves flat timing that margin.
      - 97.5 / 116.8
      - 74.7 / 89.9
      - 61.4 / 74.6
+
+Budget views
+~~~~~~~~~~~~
+
+A top timed against the partition's own arcs repairs only what the partition
+needs today, and can deliver outside the budgets that the partition is signed off
+against wherever the partition has room. Run t35 did so on five groups, among them
+the ring reset into ``u_chan7`` at 359.9 ps against 260, on a path with 3 ns of
+slack through the views. The stages therefore time the partition pins against the
+budgets. ``flow/top/budget_view.py`` copies each view and gives every budget group's
+arcs the stricter of the partition's own figure and the budget's:
+
+* an input's setup arc at SS, T - u - L - max - c, and its hold arc at FF,
+  L + min - u - c, where L is the latency from the clock pin to the partition's
+  reference register (late at SS, early at FF), u the clock uncertainty, which the
+  top's check subtracts again, and c the group's credit (below)
+* an output's clock-to-output table shifted so that at the partition's own 5 fF
+  load it reads L + T - u - max at SS and L + u - min at FF
+
+L comes from a session a corner on the routed partition with its own extraction
+(``flow/top/budgets.tcl``, the same figures that ``make budgets`` reads).
+
+The budget check counts an input from the clock pin's late arrival at SS and its
+early one at FF. The top's setup check reads the pin's early arrival and its hold
+check the late one, less the clock path that launch and capture share, so through
+plain budget arcs the stages would see every input group tighter than the check
+does. A sample is launched from a port and shares no clock path with the pin, so
+it reads the whole spread of the pin's arrival, 66 to 69 ps at SS on run t35. Each
+input group gets a credit on its arcs for this (``TOP_BUDGET_CREDIT_SLOW`` and
+``_FAST`` in ``flow/top.mk``): the least over the eight copies of the budget
+check's margin less the slack through the views on t35, less 3 ps.
+
+.. list-table:: Credits on the budget arcs (ps), from run t35
+   :header-rows: 1
+
+   * - Group
+     - SS
+     - FF
+   * - samples
+     - 63
+     - 40
+   * - ``bc_phase``, ``bc_freq``, ``bc_dev``, ``bc_delay``
+     - 3
+     - 2
+   * - ``bc_restart``
+     - 3
+     - 0
+   * - ``bist_cmd``
+     - 5
+     - 2
+   * - ``rst_core_sync_n``
+     - 2
+     - 0
+   * - ``rst_ring_sync_n``, ``ring_in``
+     - 23
+     - 11
+
+The samples' hold at FF is bound by the partition's own arcs, which read 37 to 48 ps
+more than the budget there, so their credit at FF does not act. ``ring_out`` keeps
+its own arcs, because the ring runs from one partition to the next and the budget
+check reads ``ring_in`` with the upstream partition's own arc. A first run with the
+samples' credit alone (t36) padded ``ring_in`` with 101 hold buffers at the global
+route, against a budget window of 260 ps.
 
 Latency each side assumes
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -82,10 +82,52 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell [lindex $::env(MIN_BUFFER) 0]"
 puts $handle "set_load 3.898"
 close $handle
-# The top maps against a delay target of its own. The stock speed script sets none,
-# and the top's loop paths came out 95 ps slower after a change of a few registers
-# elsewhere; the default script's delay mode with 240 ps kept for wires and the clock
-# tree put them back at +72 ps in synthesis.
+# The loop's logic first, where the top names its registers: their fan-in back to the
+# nearest registers, mapped after two rounds of SOP balancing. The default script
+# relaxes every path up to its critical delay: the phase detector's three stages and
+# the loop filter came out within 15 ps of one another at synthesis, and the phase
+# detector's sum lost about 110 ps to the layout (run t35). Balanced, the loop's worst
+# path at SS with ideal clocks went from +72.0 to +167.6 ps and the sum's from +84.4
+# to +173.1 ps, with 322 fewer cells in all.
+if {[info exists ::env(LOOP_REGISTERS)]} {
+  set patterns [lmap pattern $::env(LOOP_REGISTERS) {string cat c: $pattern}]
+  set union [lrange $patterns 0 0]
+  foreach pattern [lrange $patterns 1 end] {
+    lappend union $pattern %u
+  }
+  select -set loop_registers {*}$union t:DFFHQN* %i
+  select -set loop_logic @loop_registers %ci:+DFFHQNx1_ASAP7_75t_L\[D\] %ci*:-DFFHQNx1_ASAP7_75t_L t:DFFHQN* %d
+  set balance {
+    strash
+    &get -n
+    &fraig -x
+    &put
+    scorr
+    dc2
+    strash
+    &get -n
+    &st
+    &if -g -K 6
+    &synch2
+    &if -g -K 6
+    &synch2
+    &dch -f
+    &nf {D}
+    &put
+    buffer
+    upsize {D}
+    dnsize {D}
+    stime -p
+  }
+  set script +[join [lmap command [split [string trim $balance] \n] {string map {" " ,} [string trim $command]}] ";"]
+  abc -script $script {*}$liberty {*}$dont_use -constr $constraints -D $::env(LOOP_DELAY_TARGET) @loop_logic t:\$_* %i
+  log "loop logic: [llength [tee -q -s result.string select -list @loop_registers]] registers"
+}
+
+# The rest, against a delay target of its own in the top. The stock speed script sets
+# none, and the top's loop paths came out 95 ps slower after a change of a few
+# registers elsewhere; the default script's delay mode with 240 ps kept for wires and
+# the clock tree put them back at +72 ps in synthesis.
 if {[info exists ::env(ABC_DELAY_TARGET)]} {
   abc {*}$liberty {*}$dont_use -constr $constraints -D $::env(ABC_DELAY_TARGET)
 } else {

@@ -86,15 +86,21 @@ top_run = $(TOP_OPENROAD) $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 # The partition stays a black box with the ports of its RTL, and the register copies
 # that feed each partition are kept apart.
 ABC_DELAY_TARGET := 650
+# The loop's registers, whose logic maps first against a target of its own (ps). The
+# registers are those that flow/top/cts.tcl hangs on the loop's leaf.
+LOOP_REGISTERS := u_phase_detect.* u_loop_filter.* nco_step* nco_phase* nco_dev* loop_freq* loop_prop* freq_offset* \
+  mean* cfg_kp* cfg_ki* lane_pos* lane_rise*
+LOOP_DELAY_TARGET := 500
 
 $(TOP_BUILD)/synth/inputs.md5: $(TOP_RTL) flow/synth.tcl flow/config.mk FORCE
-	$(call stamp,'ABC_DELAY_TARGET=$(ABC_DELAY_TARGET)')
+	$(call stamp,'ABC_DELAY_TARGET=$(ABC_DELAY_TARGET) LOOP_REGISTERS=$(LOOP_REGISTERS) LOOP_DELAY_TARGET=$(LOOP_DELAY_TARGET)')
 
 $(TOP_BUILD)/synth/netlist.v: $(TOP_BUILD)/synth/inputs.md5
 	@echo "synthesis: groyne_cdr"
 	@DESIGN=groyne_cdr OUT_DIR=$(@D) RTL_FILES='$(TOP_RTL)' RTL_INCLUDE=rtl BLACKBOXES=cdr_channel \
 	CELL_LIBS='$(SLOW_CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' DFF_LIB='$(DFF_LIB)' DONT_USE='$(DONT_USE)' \
 	TIE_HI='$(TIE_HI)' TIE_LO='$(TIE_LO)' MIN_BUFFER='$(MIN_BUFFER)' CLOCK_PERIOD_PS=888 ABC_DELAY_TARGET=$(ABC_DELAY_TARGET) \
+	LOOP_REGISTERS='$(LOOP_REGISTERS)' LOOP_DELAY_TARGET=$(LOOP_DELAY_TARGET) \
 	yosys -q -l $(@D)/synth.log -c flow/synth.tcl > /dev/null 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/cells.txt
 
@@ -126,7 +132,49 @@ $(TOP_VIEWS)/cdr_channel_%.lib: $(TOP_VIEWS)/inputs.md5
 	$(call top_run,$(@D)/$*.log,flow/top/timing_view.tcl)
 endif
 TOP_LEF := $(TOP_VIEWS)/cdr_channel.lef
-TOP_LIBS := $(foreach corner,slow fast,$(TOP_VIEWS)/cdr_channel_$(corner).lib)
+TOP_REAL_LIBS := $(foreach corner,slow fast,$(TOP_VIEWS)/cdr_channel_$(corner).lib)
+
+# budget views
+# The stages time the partition pins against the port budgets that the partition is
+# signed off against, not against the partition's own timing, so that the top delivers
+# within them: each budget view is the partition's view with its port arcs set to the
+# budgets. They need the final partition; until then the stages use the interim views.
+# An input group's credit is what the top's check reads beyond the budget check on the
+# same path, from the clock arrivals that each counts from (Port budgets, section Budget
+# views): on run t35, the least over the eight copies of the budget check's margin less
+# the slack through the views, 3 ps less, at SS and at FF. The views measured had no
+# credit but the samples' 60 ps at SS and 40 ps at FF, where the partition's own hold
+# arcs bind the samples.
+TOP_BUDGET_CREDIT_SLOW := samples:63 bc_phase:3 bc_freq:3 bc_dev:3 bc_delay:3 bc_restart:3 bist_cmd:5 \
+  rst_core_sync_n:2 rst_ring_sync_n:23 ring_in:23
+TOP_BUDGET_CREDIT_FAST := samples:40 bc_phase:2 bc_freq:2 bc_dev:2 bc_delay:2 bist_cmd:2 rst_ring_sync_n:11 ring_in:11
+ifeq ($(TOP_VIEWS),$(BUILD)/cdr_channel/views)
+TOP_BUDGET := $(TOP_BUILD)/budget
+TOP_LIBS := $(foreach corner,slow fast,$(TOP_BUDGET)/cdr_channel_$(corner).lib)
+CHANNEL_FINAL := $(BUILD)/cdr_channel/final
+
+$(TOP_BUDGET)/inputs.md5: $(TOP_REAL_LIBS) $(CHANNEL_FINAL)/final.odb $(CHANNEL_FINAL)/final.spef flow/top/budgets.tcl \
+  flow/top/budget_view.py scripts/budget_check.py signoff/cdr_channel.toml flow/sdc/cdr_channel.func.sdc FORCE
+	$(call stamp,'$(call TOP_SETTINGS,TOP_BUDGET_CREDIT_SLOW TOP_BUDGET_CREDIT_FAST)')
+
+# the partition's clock latencies, one corner a session
+$(TOP_BUDGET)/partition.%.txt: $(TOP_BUDGET)/inputs.md5
+	@LEVEL=partition CORNER=$* INPUT_DB=$(CHANNEL_FINAL)/final.odb SPEF=$(CHANNEL_FINAL)/final.spef \
+	SDC=flow/sdc/cdr_channel.func.sdc REPORT=$@.next $(call top_run,$(@D)/partition.$*.log,flow/top/budgets.tcl)
+	@mv $@.next $@
+
+$(TOP_BUDGET)/cdr_channel_slow.lib: $(TOP_BUDGET)/partition.slow.txt
+	@python3 flow/top/budget_view.py --view $(TOP_VIEWS)/cdr_channel_slow.lib --corner slow --partition $< \
+	  --credit $(TOP_BUDGET_CREDIT_SLOW) --out $@ > $(@D)/slow.log
+	@tail -n 1 $(@D)/slow.log
+
+$(TOP_BUDGET)/cdr_channel_fast.lib: $(TOP_BUDGET)/partition.fast.txt
+	@python3 flow/top/budget_view.py --view $(TOP_VIEWS)/cdr_channel_fast.lib --corner fast --partition $< \
+	  --credit $(TOP_BUDGET_CREDIT_FAST) --out $@ > $(@D)/fast.log
+	@tail -n 1 $(@D)/fast.log
+else
+TOP_LIBS := $(TOP_REAL_LIBS)
+endif
 
 views-cdr_channel: $(TOP_LEF) $(foreach corner,$(CHANNEL_CORNERS),$(TOP_VIEWS)/cdr_channel_$(corner).lib)
 
@@ -154,12 +202,12 @@ $(TOP_BUILD)/pdn/pdn.odb: $(TOP_BUILD)/pdn/inputs.md5
 pdn-groyne_cdr: $(TOP_BUILD)/pdn/pdn.odb
 
 # placement, functional mode at the slow corner
-$(TOP_BUILD)/place/inputs.md5: $(TOP_BUILD)/pdn/pdn.odb $(TOP_VIEWS)/cdr_channel_slow.lib $(TOP_SDC) flow/top/place.tcl FORCE
+$(TOP_BUILD)/place/inputs.md5: $(TOP_BUILD)/pdn/pdn.odb $(firstword $(TOP_LIBS)) $(TOP_SDC) flow/top/place.tcl FORCE
 	$(call stamp,)
 
 $(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/place/inputs.md5
 	@echo "placement: groyne_cdr"
-	@INPUT_DB=$(TOP_BUILD)/pdn/pdn.odb CHANNEL_LIB=$(TOP_VIEWS)/cdr_channel_slow.lib SDC=$(TOP_SDC) OUT_DIR=$(@D) \
+	@INPUT_DB=$(TOP_BUILD)/pdn/pdn.odb CHANNEL_LIB=$(firstword $(TOP_LIBS)) SDC=$(TOP_SDC) OUT_DIR=$(@D) \
 	$(call top_run,$(@D)/place.log,flow/top/place.tcl)
 	@cat $(@D)/summary.txt
 
@@ -248,12 +296,13 @@ $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.md5
 eco-groyne_cdr: $(TOP_BUILD)/eco/eco.odb
 
 # final database, netlist, parasitics, layout and picture
-$(TOP_BUILD)/final/inputs.md5: $(TOP_BUILD)/eco/eco.odb $(TOP_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/load.tcl flow/top/finish.tcl FORCE
+# The final report times the partitions by their own views, as sign-off does.
+$(TOP_BUILD)/final/inputs.md5: $(TOP_BUILD)/eco/eco.odb $(TOP_REAL_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/load.tcl flow/top/finish.tcl FORCE
 	$(call stamp,'$(call TOP_SETTINGS,TOP_FILL_CELLS)')
 
 $(TOP_BUILD)/final/final.odb: $(TOP_BUILD)/final/inputs.md5
 	@echo "final: groyne_cdr"
-	@INPUT_DB=$(TOP_BUILD)/eco/eco.odb CHANNEL_LIBS='$(TOP_LIBS)' SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) OUT_DIR=$(@D) \
+	@INPUT_DB=$(TOP_BUILD)/eco/eco.odb CHANNEL_LIBS='$(TOP_REAL_LIBS)' SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) OUT_DIR=$(@D) \
 	$(call TOP_SETTINGS,TOP_FILL_CELLS) $(call top_run,$(@D)/finish.log,flow/top/finish.tcl)
 	@cat $(@D)/report.txt
 
