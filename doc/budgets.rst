@@ -226,8 +226,12 @@ arcs the stricter of the partition's own figure and the budget's:
   L + min - u - c, where L is the latency from the clock pin to the partition's
   reference register (late at SS, early at FF), u the clock uncertainty, which the
   top's check subtracts again, and c the group's credit (below)
-* an output's clock-to-output table shifted so that at the partition's own 5 fF
-  load it reads L + T - u - max at SS and L + u - min at FF
+* every entry of an output's clock-to-output tables at least L + T - u - max at SS
+  and at most L + u - min at FF, whatever the load, because the budget check reads
+  what the top needs at the pin. Tables shifted to the budget at the partition's
+  own 5 fF load read 30 to 60 ps beyond the check at SS on the top's longer output
+  wires (run t35), and left the ECO no room to delay the far partitions' clocks in
+  run t38.
 
 L comes from a session a corner on the routed partition with its own extraction
 (``flow/top/budgets.tcl``, the same figures that ``make budgets`` reads).

@@ -202,12 +202,16 @@ $(TOP_BUILD)/pdn/pdn.odb: $(TOP_BUILD)/pdn/inputs.md5
 pdn-groyne_cdr: $(TOP_BUILD)/pdn/pdn.odb
 
 # placement, functional mode at the slow corner
+# setup margin of the placement's repair (ps)
+TOP_SETUP_MARGIN := 40
+
 $(TOP_BUILD)/place/inputs.md5: $(TOP_BUILD)/pdn/pdn.odb $(firstword $(TOP_LIBS)) $(TOP_SDC) flow/top/place.tcl FORCE
-	$(call stamp,)
+	$(call stamp,'$(call TOP_SETTINGS,TOP_SETUP_MARGIN)')
 
 $(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/place/inputs.md5
 	@echo "placement: groyne_cdr"
 	@INPUT_DB=$(TOP_BUILD)/pdn/pdn.odb CHANNEL_LIB=$(firstword $(TOP_LIBS)) SDC=$(TOP_SDC) OUT_DIR=$(@D) \
+	$(call TOP_SETTINGS,TOP_SETUP_MARGIN) \
 	$(call top_run,$(@D)/place.log,flow/top/place.tcl)
 	@cat $(@D)/summary.txt
 

@@ -15,19 +15,7 @@ PIN = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{')
 RELATED = re.compile(r'^\s*related_pin\s*:\s*"(\w+)"')
 TYPE = re.compile(r'^\s*timing_type\s*:\s*(\w+)')
 TABLE = re.compile(r'^\s*(\w+)\((\w+)\)\s*\{')
-INDEX = re.compile(r'^\s*index_1\("([^"]+)"\)')
 VALUES = re.compile(r'^(\s*values\(")([^"]+)("\);.*)$')
-
-
-def interpolate(points, values, x):
-    if x <= points[0]:
-        low = 0
-    elif x >= points[-1]:
-        low = len(points) - 2
-    else:
-        low = max(index for index, point in enumerate(points) if point <= x)
-    high = low + 1
-    return values[low] + (values[high] - values[low]) * (x - points[low]) / (points[high] - points[low])
 
 
 def main():
@@ -77,8 +65,9 @@ def main():
     # setup check reads the pin's early arrival and its hold check the late one, less
     # the clock path that launch and capture share. The credit gives that difference
     # back, so that the stages neither pad nor speed up a path further than the budget
-    # asks. An output's clock-to-output arc at the partition's own load is the latest
-    # (SS) or earliest (FF) time that its budget lets the data change.
+    # asks. An output's clock-to-output arc at any load is the latest (SS) or earliest
+    # (FF) time that its budget lets the data change: the budget check reads what the
+    # top needs at the pin, whatever it loads the pin with.
     targets = {}
     for group, (direction, clock, ports) in GROUPS.items():
         if group == "ring_out":
@@ -97,15 +86,9 @@ def main():
         else:
             targets[group] = (clock, "rising_edge", latency[clock] + uncertainty["hold"] - low)
 
-    # the partition's own output load
-    match = re.search(r"^set_load (\S+) \[all_outputs\]$", arguments.sdc.read_text(), re.MULTILINE)
-    if not match:
-        sys.exit(f"budget view: no output load in {arguments.sdc}")
-    load = float(match.group(1))
     text = arguments.view.read_text().splitlines()
     out = []
     pin = related = kind = None
-    index = None
     table = None
     changed = {}
     for line in text:
@@ -117,20 +100,14 @@ def main():
             kind = match.group(1)
         elif match := TABLE.match(line):
             table = match.group(1)
-            index = None
-        elif match := INDEX.match(line):
-            index = [float(value) for value in match.group(1).split(",")]
         elif (match := VALUES.match(line)) and pin is not None:
             group = budget_check.group_of(pin)
             target = targets.get(group)
             if target and target[0] == related and target[1] == kind:
                 values = [float(value) for value in match.group(2).split(",")]
                 if table in ("cell_rise", "cell_fall"):
-                    if index is None or len(index) != len(values):
-                        sys.exit(f"budget view: {pin}: a delay table without its load index")
-                    offset = target[2] - interpolate(index, values, load)
                     pick = max if arguments.corner == "slow" else min
-                    values = [pick(value, value + offset) for value in values]
+                    values = [pick(value, target[2]) for value in values]
                 elif table in ("rise_constraint", "fall_constraint"):
                     values = [max(value, target[2]) for value in values]
                 else:

@@ -121,7 +121,10 @@ repair_design
 
 # setup repair
 # Repair moves and resizes cells, which leaves a few slew misses for a second repair_design.
-repair_timing -setup
+# The flops are not scan flops yet and the clock is ideal, so the repair aims above 0:
+# the phase detector's sum paths lost 14 to 20 ps between this stage and the tree in
+# runs t35 and t36 to the scan flops' setup and the tree's skew.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_design
 
 # legalisation
