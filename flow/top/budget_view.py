@@ -26,6 +26,8 @@ def main():
                         help="the partition's clock figures from flow/top/budgets.tcl at this corner")
     parser.add_argument("--config", type=pathlib.Path, default=ROOT / "signoff" / "cdr_channel.toml")
     parser.add_argument("--sdc", type=pathlib.Path, default=ROOT / "flow" / "sdc" / "cdr_channel.func.sdc")
+    parser.add_argument("--top-sdc", type=pathlib.Path, default=ROOT / "flow" / "sdc" / "groyne_cdr.func.sdc",
+                        help="the top's constraints, whose derates act on the clock-to-output arcs")
     parser.add_argument("--credit", nargs="*", default=[], metavar="GROUP:PS",
                         help="what the top's check reads beyond the budget check on an input group, ps")
     parser.add_argument("--out", type=pathlib.Path, required=True)
@@ -45,6 +47,13 @@ def main():
         partition = budget_check.read_partition(arguments.partition)
     except CheckError as error:
         sys.exit(f"budget view: {error}")
+
+    # The top derates a clock-to-output arc as a cell delay, late at SS and early at FF,
+    # while the budget's figure holds the partition's own derates already.
+    derates = dict(re.findall(r"^set_timing_derate -(early|late) (\S+)$", arguments.top_sdc.read_text(), re.MULTILINE))
+    if set(derates) != {"early", "late"}:
+        sys.exit(f"budget view: no early and late derate in {arguments.top_sdc}")
+    derate = float(derates["late" if arguments.corner == "slow" else "early"])
 
     # Latency from the clock port to the register that the budgets count from: late at
     # SS for the maximum, early at FF for the minimum, as the budget check takes it.
@@ -66,8 +75,8 @@ def main():
     # the clock path that launch and capture share. The credit gives that difference
     # back, so that the stages neither pad nor speed up a path further than the budget
     # asks. An output's clock-to-output arc at any load is the latest (SS) or earliest
-    # (FF) time that its budget lets the data change: the budget check reads what the
-    # top needs at the pin, whatever it loads the pin with.
+    # (FF) time that its budget lets the data change, before the top's derate: the
+    # budget check reads what the top needs at the pin, whatever it loads the pin with.
     targets = {}
     for group, (direction, clock, ports) in GROUPS.items():
         if group == "ring_out":
@@ -82,9 +91,9 @@ def main():
             value = latency[clock] + low - uncertainty["hold"] - credit
             targets[group] = (clock, "hold_rising", value)
         elif arguments.corner == "slow":
-            targets[group] = (clock, "rising_edge", latency[clock] + period - uncertainty["setup"] - high)
+            targets[group] = (clock, "rising_edge", (latency[clock] + period - uncertainty["setup"] - high) / derate)
         else:
-            targets[group] = (clock, "rising_edge", latency[clock] + uncertainty["hold"] - low)
+            targets[group] = (clock, "rising_edge", (latency[clock] + uncertainty["hold"] - low) / derate)
 
     text = arguments.view.read_text().splitlines()
     out = []
