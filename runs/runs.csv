@@ -135,3 +135,15 @@ t34,groyne_cdr,4,route,,-161.6,-13839.5,-2.2,0.00,0,222452,
 p22,cdr_channel,4,final,40656,11.2,0.0,6.5,,0,19316,5447
 t35,groyne_cdr,4,route,,-126.5,-11430.2,-1.0,0.00,0,222452,
 t35,groyne_cdr,4,final,29858,-25.1,-144.5,11.2,,0,222452,
+t36,groyne_cdr,4,cts,,-45.7,-1974.6,7.8,,,222452,
+t36,groyne_cdr,4,route,,-176.3,-9261.2,-6.4,0.00,0,222452,
+t36,groyne_cdr,4,final,,-25.8,-128.4,5.5,,0,222452,
+t37,groyne_cdr,4,cts,,-44.0,-1841.7,7.8,,,222452,
+t38,groyne_cdr,4,cts,,-39.3,-1279.1,8.5,,,222452,
+t38,groyne_cdr,4,route,,-52.6,-16585.0,-9.5,0.00,0,222452,
+t39,groyne_cdr,4,cts,,-44.3,-1554.8,9.4,,,222452,
+t39,groyne_cdr,4,route,,-78.9,-20019.1,-9.9,0.00,0,222452,
+t39,groyne_cdr,4,final,,-31.1,-877.1,-7.7,,0,222452,
+t40,groyne_cdr,4,cts,,-42.0,-1531.3,8.2,,,222452,
+t40,groyne_cdr,4,route,,-90.3,-12348.7,-18.1,0.00,0,222452,
+t40,groyne_cdr,4,final,,-19.2,-395.0,5.4,,0,222452,

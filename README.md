@@ -63,8 +63,38 @@ not signed off, `signoff run --release` was not run. `make handoff` packed both
 levels from the same databases.
 
 Release 1.1 (commit 044b517) and release 1.0 (commit 032d70b) are described in the
-run records "Release run of 044b517" and "Release run of 032d70b". Main after
-b57d168 changes only documents and the sign-off record.
+run records "Release run of 044b517" and "Release run of 032d70b".
+
+## State of main
+
+Main lays the top out differently from release 1.2, and `make` no longer rebuilds
+t35's top from it; the partition is unchanged. The changes answer the causes that
+the run record "Top against the port budgets: budget views, the loop's synthesis,
+runs t36 to t41" traces:
+
+- The top's stages from placement to the ECO time the partition pins against the
+  partition's port budgets through budget views (Port budgets, section Budget
+  views); the final report and sign-off read the partition's own views.
+- The stages' shift constraints put no hold check on the partitions' reset pins,
+  which the partitions hold at 1 in shift.
+- Synthesis maps the fan-in of the loop's registers after two rounds of SOP
+  balancing against 500 ps (the phase detector's sum +173.1 ps at SS with ideal
+  clocks, against +84.4 ps), and the placement's repair aims 40 ps above zero.
+- The threshold stage gives a register that still misses one clock delay cell for
+  each 15.5 ps of the miss, up to three.
+
+The newest top with a sign-off is run t40 (commit 5674336, before the output arcs'
+derate of commit 27b88d5), judged with `-D build=` in a build folder of its own:
+setup misses by 18.5 ps at SS in func and bist on the samples into `u_chan7` (56 of
+7,356 endpoints, -355.5 ps in all), through the partition's own setup arc of
+61.5 ps on `smp_data[119]`, and one clock pin reads 60.3 ps of slew at TT against
+60 (`cfg_load_phase[16]_reg`). Hold passes at every corner, and so do DRC, LVS,
+equivalence, crossings, electrical, gate-level simulation, coverage and mutants.
+Its levels check found no sign-off of the partition's GDS in that folder, so its
+power and IR figures hold no partition current and are not results. The budget
+check on t40, run with the flow's own extraction in place of sign-off's, misses
+one of 32 groups by 0.7 ps (the samples into `u_chan7`), where t35 missed five.
+Run t41, on main's flow, was not finished when this was written.
 
 ## Since release 1.1
 
