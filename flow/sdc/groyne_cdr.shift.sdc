@@ -19,6 +19,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # levels had not finished in 30 minutes, where this form took 24.
 set data_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk_ring] -filter "lib_pin_name == D"]
 set_false_path -hold -from [get_clocks clk_core] -to $data_pins
+# The partitions hold both reset pins at 1 in shift (their own shift constraints), and
+# inside a partition the reset pins reach only the D pins of scan flops. Their views
+# carry the ring domain's capture of the core reset as a clk_ring hold arc on the pin,
+# which the exception above cannot name through a view: run t41 read -1.9 ps of hold
+# at FF in shift on rst_core_sync_n into u_chan5 that way. The functional hold on the
+# pins stays timed.
+set_false_path -hold -to [get_pins {u_chan*/rst_core_sync_n u_chan*/rst_ring_sync_n}]
 # The partitions' crossings also run from clk_ring into the D pins of clk_core registers
 # (the configuration launches of u_regs into the channel's cfg_ registers), where the
 # partition's own shift constraints skip hold in both directions. With the ECO's delay
