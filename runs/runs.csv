@@ -147,3 +147,6 @@ t39,groyne_cdr,4,final,,-31.1,-877.1,-7.7,,0,222452,
 t40,groyne_cdr,4,cts,,-42.0,-1531.3,8.2,,,222452,
 t40,groyne_cdr,4,route,,-90.3,-12348.7,-18.1,0.00,0,222452,
 t40,groyne_cdr,4,final,,-19.2,-395.0,5.4,,0,222452,
+t41,groyne_cdr,4,cts,,-57.2,-1284.8,9.2,,,222452,
+t41,groyne_cdr,4,route,,-95.2,-12959.3,11.8,0.00,0,222452,
+t41,groyne_cdr,4,final,29947,5.3,0.0,7.5,,0,222452,3772.2

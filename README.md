@@ -10,11 +10,12 @@ filters the broadcast phase through its own jitter-transfer FIR and emits one
 64-bit time interval error (TIE) record a cycle. The design is eight hardened
 `cdr_channel` partitions, each with eight SRAM macros, and the top `groyne_cdr`.
 
-<img src="runs/layout-groyne_cdr.png" alt="routed top" width="720">
+<img src="runs/layout-groyne_cdr-t41.png" alt="routed top" width="720">
 
-The routed top of release 1.2 (run t35): eight partitions in a row, the top's logic
-in the strip along the north edge, and the PLL keep-out in the northeast corner. The
-routed partition (run p22) is in `runs/layout-cdr_channel.png`.
+The routed top of main (run t41): eight partitions in a row, the top's logic in the
+strip along the north edge, and the PLL keep-out in the northeast corner. Release
+1.2's top (run t35) is in `runs/layout-groyne_cdr.png` and the routed partition (run
+p22) in `runs/layout-cdr_channel.png`.
 
 **Release 1.2 is commit b57d168.** It repairs two faults of release 1.1 in the
 RTL and lays both levels out again. Both levels were built by `make` at eight threads
@@ -75,26 +76,47 @@ runs t36 to t41" traces:
 - The top's stages from placement to the ECO time the partition pins against the
   partition's port budgets through budget views (Port budgets, section Budget
   views); the final report and sign-off read the partition's own views.
-- The stages' shift constraints put no hold check on the partitions' reset pins,
-  which the partitions hold at 1 in shift.
+- The shift constraints, the stages' and sign-off's, put no hold check on the
+  partitions' reset pins, which the partitions hold at 1 in shift.
 - Synthesis maps the fan-in of the loop's registers after two rounds of SOP
   balancing against 500 ps (the phase detector's sum +173.1 ps at SS with ideal
   clocks, against +84.4 ps), and the placement's repair aims 40 ps above zero.
 - The threshold stage gives a register that still misses one clock delay cell for
   each 15.5 ps of the miss, up to three.
 
-The newest top with a sign-off is run t40 (commit 5674336, before the output arcs'
-derate of commit 27b88d5), judged with `-D build=` in a build folder of its own:
-setup misses by 18.5 ps at SS in func and bist on the samples into `u_chan7` (56 of
-7,356 endpoints, -355.5 ps in all), through the partition's own setup arc of
-61.5 ps on `smp_data[119]`, and one clock pin reads 60.3 ps of slew at TT against
-60 (`cfg_load_phase[16]_reg`). Hold passes at every corner, and so do DRC, LVS,
-equivalence, crossings, electrical, gate-level simulation, coverage and mutants.
-Its levels check found no sign-off of the partition's GDS in that folder, so its
-power and IR figures hold no partition current and are not results. The budget
-check on t40, run with the flow's own extraction in place of sign-off's, misses
-one of 32 groups by 0.7 ps (the samples into `u_chan7`), where t35 missed five.
-Run t41, on main's flow, was not finished when this was written.
+Run t41 is main's top, built by `make final-groyne_cdr` at eight threads in the main
+build folder from commit 27b88d5, whose flow files the later commits change only in
+the sign-off shift constraints. Its sign-off is
+`SIGNOFF OPEN groyne_cdr (not signed off): 28 passed; open: ir`: setup +5.3 ps at SS, +150.9 ps at TT and +231.0 ps at FF in func and bist (+822.1 ps
+at SS in shift), hold +15.8 ps at SS, +11.4 ps at TT and +7.5 ps at FF in every mode,
+clock slew 51.2 ps at TT, port skew 25.4 ps, DRC and LVS clean, and the levels check
+finds the partition signed off. The only open item is the IR share's `tool:` row,
+which release 1.1 had open too: 4.103% on VDD at `u_chan4` and 4.219% on VSS at
+`u_chan2` as the tool reads it. 16,737 cells synthesized, 29,947 placed (SLVT
+12.4%), 579.7 mW on the workload at TT.
+
+On t41 with p22, flat timing passes (setup +5.3 ps at SS on the phase detector's sum,
+hold +6.5 ps at FF inside `u_chan0`, shift +822.1 ps), and the budget check passes on
+all 32 groups in all eight copies, the samples' maximum with the least margin (503.7
+ps on `u_chan1` against 520). The targets, the chain check, the scan shift
+simulation, the four-state reset check and the BIST status check pass on t41.
+The IR spread check, which spreads each partition's current along its supply pins,
+reads 1.37% on VDD and 2.38% on VSS against 2.5%. `make handoff` and
+`signoff run --release` were not run on t41.
+
+Weaknesses of main's top:
+
+- The budget views' credits on input groups were measured on t35's clock tree
+  (least over the eight copies, 3 ps less), and the tree of a new run can differ.
+- The partition's GDS rule in `make` follows dates: a new checkout streams the GDS
+  again from the same database, and the new file's time stamps make the levels
+  check find no sign-off of it. t41's sign-off read the copy that p22's sign-off
+  had judged, put back by hand.
+- The ECO buffers a clock pin only above 70 ps of slew at SS, which let one pin
+  of t40 reach 60.3 ps at TT against sign-off's 60 (67.1 ps at SS).
+- Runs t39 and t40 were judged in build folders of their own, where the levels check
+  found no sign-off of the partition, so their power and IR figures hold no partition
+  current.
 
 ## Since release 1.1
 
