@@ -138,7 +138,7 @@ place_pin -pin_name tie_valid -layer M5 -location [list $middle $die_height] \
   -pin_size {0.024 0.192} -force_to_die_boundary
 set clock_x [expr {floor(([lindex $keepout_box 0] - 2.0) / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name clk_core -layer M5 -location [list $clock_x $die_height] \
-  -pin_size {0.048 0.192} -force_to_die_boundary
+  -pin_size {0.024 0.192} -force_to_die_boundary
 
 # west pins
 # Ring, clock, resets, BIST status, test controls and the scan chains all face the
