@@ -221,7 +221,7 @@ include flow/checks.mk
 # a failing step stops nothing that does not read its results, and the target fails
 # at the end if any step failed or did not run.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-SIGNOFF_CHECKS := chains scan-shift flat-timing targets ir-spread budgets xcheck bist-status
+SIGNOFF_CHECKS := chains scan-shift flat-timing targets ir-spread budgets xcheck bist-status drc-full
 SIGNOFF_STEPS := level-cdr_channel level-groyne_cdr $(SIGNOFF_CHECKS)
 SIGNOFF_JOBS ?= 6
 
@@ -249,7 +249,7 @@ signoff-level-cdr_channel: final-cdr_channel
 signoff-level-groyne_cdr: final-groyne_cdr signoff-level-cdr_channel
 	$(call signoff_step,level-groyne_cdr,signoff run signoff/groyne_cdr.toml)
 
-$(addprefix signoff-,chains scan-shift targets): final-cdr_channel final-groyne_cdr
+$(addprefix signoff-,chains scan-shift targets drc-full): final-cdr_channel final-groyne_cdr
 $(addprefix signoff-,flat-timing ir-spread budgets): signoff-level-cdr_channel signoff-level-groyne_cdr
 $(addprefix signoff-,$(filter-out xcheck bist-status,$(SIGNOFF_CHECKS))): signoff-%:
 	$(call signoff_step,$*,$(MAKE) --no-print-directory $*)

@@ -5,7 +5,7 @@
 CHECK_STAGE = $(if $(PLACED),--placed)
 CHECK_LEVEL = $(if $(LEVEL),--level $(LEVEL))
 
-.PHONY: scan-shift chains flat-timing targets ir-spread bist-status
+.PHONY: scan-shift chains flat-timing targets ir-spread bist-status drc-full line-end-case
 
 scan-shift:
 	python3 scripts/scan_shift.py $(CHECK_LEVEL)
@@ -24,6 +24,16 @@ ir-spread:
 
 bist-status:
 	python3 scripts/bist_status.py
+
+# Sign-off's DRC samples windows of a large die, so both decks also run over the whole
+# layout of each level.
+DRC_THREADS ?= 8
+
+drc-full:
+	python3 scripts/drc_full.py --build $(BUILD) --threads $(DRC_THREADS)
+
+line-end-case:
+	python3 tests/line_end_case.py --out $(BUILD)/checks/line_end_case
 
 # The partition's port budgets against what the top delivers at each copy. BUDGETS_OUT
 # keeps the reports out of a build folder that is only read.

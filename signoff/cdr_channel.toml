@@ -11,6 +11,10 @@ synth = "$build/cdr_channel/synth/netlist.v"
 odb = "$build/cdr_channel/final/final.odb"
 gds = "$build/cdr_channel/final/final.gds"
 
+# The platform's deck skips most line-end spacing rules, so this deck checks them.
+[decks]
+own = ["signoff/decks/short_edges.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/cdr_channel.func.sdc"]

@@ -11,6 +11,10 @@ synth = "$build/groyne_cdr/synth/netlist.v"
 odb = "$build/groyne_cdr/final/final.odb"
 gds = "$build/groyne_cdr/final/final.gds"
 
+# The platform's deck skips most line-end spacing rules, so this deck checks them.
+[decks]
+own = ["signoff/decks/short_edges.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/groyne_cdr.func.sdc"]
