@@ -201,7 +201,7 @@ $(foreach design,$(DESIGNS),$(eval final-$(design): $(BUILD)/$(design)/final/fin
 # The top has a make file of its own: the partitions stay black boxes there, and its
 # stages from the floorplan on are scripts of their own.
 TOP_TARGETS := synth-groyne_cdr floorplan-groyne_cdr pdn-groyne_cdr place-groyne_cdr \
-  scan-groyne_cdr cts-groyne_cdr route-groyne_cdr final-groyne_cdr
+  scan-groyne_cdr cts-groyne_cdr route-groyne_cdr hold-groyne_cdr final-groyne_cdr
 .PHONY: $(TOP_TARGETS)
 $(TOP_TARGETS):
 	env -u SLOW_CELL_LIBS $(MAKE) -f flow/top.mk $@ BUILD=$(BUILD)

@@ -56,6 +56,12 @@ TOP_ECO_SAMPLE_HOLD_MARGIN := 0
 # extra hold uncertainty on paths into the partitions, which the views read up to 4 ps
 # above flat timing at FF (ps; 16 until the views carried derates)
 TOP_ECO_PARTITION_HOLD := 5
+# last hold repair on the extraction: margin at FF (ps), and its delay cells, each with
+# its hold gain at FF and setup cost at SS (ps). BUFx2 RVT's are those of the samples'
+# buffers in t42; the SLVT twin's are RVT's scaled by the two cells' Liberty delays at
+# 10 ps and 1.6 fF.
+TOP_LAST_HOLD_MARGIN := 2
+TOP_LAST_HOLD_CELLS := BUFx2_ASAP7_75t_R 11.5 28.5 BUFx2_ASAP7_75t_SL 8.6 18.8
 # clock buffer input slew at SS that gets a buffer halfway along its wire (ps)
 TOP_ECO_CLOCK_INPUT_SLEW := 200
 # setup slack at SS that the partitions' inputs reach by delay ahead of their clock
@@ -80,7 +86,7 @@ endef
 top_run = $(TOP_OPENROAD) $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
 .PHONY: FORCE synth-groyne_cdr views-cdr_channel floorplan-groyne_cdr pdn-groyne_cdr place-groyne_cdr \
-  image-groyne_cdr scan-groyne_cdr cts-groyne_cdr route-groyne_cdr eco-groyne_cdr final-groyne_cdr
+  image-groyne_cdr scan-groyne_cdr cts-groyne_cdr route-groyne_cdr eco-groyne_cdr hold-groyne_cdr final-groyne_cdr
 
 # synthesis
 # The partition stays a black box with the ports of its RTL, and the register copies
@@ -299,14 +305,32 @@ $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.md5
 
 eco-groyne_cdr: $(TOP_BUILD)/eco/eco.odb
 
+# last hold repair on the extraction of the ECO's result
+HOLD_VARIABLES := TOP_LAST_HOLD_MARGIN TOP_LAST_HOLD_CELLS TOP_ECO_SETUP_MARGIN TOP_ECO_PARTITION_HOLD \
+  TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_FILL_CELLS
+
+$(TOP_BUILD)/hold/inputs.md5: $(TOP_BUILD)/eco/eco.odb $(TOP_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/load.tcl \
+  flow/top/extract.tcl flow/top/last_hold.tcl flow/top/reroute.tcl FORCE
+	$(call stamp,'$(call TOP_SETTINGS,$(HOLD_VARIABLES))')
+
+$(TOP_BUILD)/hold/hold.odb: $(TOP_BUILD)/hold/inputs.md5
+	@echo "last hold: groyne_cdr"
+	@INPUT_DB=$(TOP_BUILD)/eco/eco.odb SPEF=$(@D)/eco.spef $(call top_run,$(@D)/extract.log,flow/top/extract.tcl)
+	@INPUT_DB=$(TOP_BUILD)/eco/eco.odb SPEF=$(@D)/eco.spef CHANNEL_LIBS='$(TOP_LIBS)' SDC=$(TOP_SDC) \
+	SHIFT_SDC=$(TOP_SHIFT_SDC) OUT_DIR=$(@D) $(call TOP_SETTINGS,$(HOLD_VARIABLES)) \
+	$(call top_run,$(@D)/last_hold.log,flow/top/last_hold.tcl)
+	@cat $(@D)/last_hold.txt
+
+hold-groyne_cdr: $(TOP_BUILD)/hold/hold.odb
+
 # final database, netlist, parasitics, layout and picture
 # The final report times the partitions by their own views, as sign-off does.
-$(TOP_BUILD)/final/inputs.md5: $(TOP_BUILD)/eco/eco.odb $(TOP_REAL_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/load.tcl flow/top/finish.tcl FORCE
+$(TOP_BUILD)/final/inputs.md5: $(TOP_BUILD)/hold/hold.odb $(TOP_REAL_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/load.tcl flow/top/finish.tcl FORCE
 	$(call stamp,'$(call TOP_SETTINGS,TOP_FILL_CELLS)')
 
 $(TOP_BUILD)/final/final.odb: $(TOP_BUILD)/final/inputs.md5
 	@echo "final: groyne_cdr"
-	@INPUT_DB=$(TOP_BUILD)/eco/eco.odb CHANNEL_LIBS='$(TOP_REAL_LIBS)' SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) OUT_DIR=$(@D) \
+	@INPUT_DB=$(TOP_BUILD)/hold/hold.odb CHANNEL_LIBS='$(TOP_REAL_LIBS)' SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) OUT_DIR=$(@D) \
 	$(call TOP_SETTINGS,TOP_FILL_CELLS) $(call top_run,$(@D)/finish.log,flow/top/finish.tcl)
 	@cat $(@D)/report.txt
 
