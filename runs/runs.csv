@@ -150,3 +150,7 @@ t40,groyne_cdr,4,final,,-19.2,-395.0,5.4,,0,222452,
 t41,groyne_cdr,4,cts,,-57.2,-1284.8,9.2,,,222452,
 t41,groyne_cdr,4,route,,-95.2,-12959.3,11.8,0.00,0,222452,
 t41,groyne_cdr,4,final,29947,5.3,0.0,7.5,,0,222452,3772.2
+p23,cdr_channel,4,final,40656,11.2,0.0,6.5,,0,19316,5447
+t42,groyne_cdr,4,cts,,-57.2,-1284.8,9.2,,,222452,
+t42,groyne_cdr,4,route,,-95.2,-12958.2,11.8,0.00,0,222452,
+t42,groyne_cdr,4,final,30052,5.2,0.0,1.7,,0,222452,3780.1

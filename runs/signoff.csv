@@ -20,16 +20,16 @@ groyne_cdr,bench_bist_cycles,10273
 groyne_cdr,bench_blocks_per_cycle,1
 groyne_cdr,bench_cycles,8567
 groyne_cdr,bench_edges_per_cycle,4
-groyne_cdr,cell_area_um2,3772.15
+groyne_cdr,cell_area_um2,3780.1
 groyne_cdr,core_area_um2,222452
 groyne_cdr,die_area_um2,225035
 groyne_cdr,excepted_endpoints,713
 groyne_cdr,exceptions,25
-groyne_cdr,hold_slack_ns,0.007514
+groyne_cdr,hold_slack_ns,0.001734
 groyne_cdr,max_delays_ns,0.88889
 groyne_cdr,period_ns,0.88889
-groyne_cdr,power_mw,579.675
-groyne_cdr,setup_slack_ns,0.005285
+groyne_cdr,power_mw,579.688
+groyne_cdr,setup_slack_ns,0.005184
 groyne_cdr,synth_cells,16737
 groyne_cdr,timed_endpoints,23800
-groyne_cdr,wire_length_um,441387
+groyne_cdr,wire_length_um,441446
