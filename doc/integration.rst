@@ -240,6 +240,17 @@ The open items stand with their figures in ``signoff/pending``.
    * - port budgets
      - t35 delivers outside five of the partition's budgets (``make budgets``)
 
+Sign-off's DRC runs the platform's deck on windows of the die (on a die of over 36
+windows of 10 um, 36 of them or a fifth, whichever is more) and the project's
+line-end deck (``signoff/decks/short_edges.drc``) over the whole layout. ``make
+drc-full`` runs the platform's metal and via rules in windows over the whole layout
+of each level. The GDS's M3 supply pads are 37 nm tall, while the database and the
+DEF keep them as routed (28 to 34 nm), so a GDS written from the DEF elsewhere must
+grow them the same way (``flow/stream.py``). The figures of runs p23 and t42 are in
+the README and in the run record "Whole-layout DRC: the clock pin, M3 supply pads
+and the line-end rules". Release 1.2's sign-offs judged DRC in windows alone, and
+neither level of main is signed off: both keep the M1 line-end rows open.
+
 Flat timing, a project check, misses setup by 25.1 ps at SS in func and bist on
 the same sum paths and passes every path across the partition pins, with hold
 +6.5 ps at FF; shift passes with setup +811.5 ps and hold +6.5 ps (run t35).

@@ -10,9 +10,9 @@ filters the broadcast phase through its own jitter-transfer FIR and emits one
 64-bit time interval error (TIE) record a cycle. The design is eight hardened
 `cdr_channel` partitions, each with eight SRAM macros, and the top `groyne_cdr`.
 
-<img src="runs/layout-groyne_cdr-t41.png" alt="routed top" width="720">
+<img src="runs/layout-groyne_cdr-t42.png" alt="routed top" width="720">
 
-The routed top of main (run t41): eight partitions in a row, the top's logic in the
+The routed top of main (run t42): eight partitions in a row, the top's logic in the
 strip along the north edge, and the PLL keep-out in the northeast corner. Release
 1.2's top (run t35) is in `runs/layout-groyne_cdr.png` and the routed partition (run
 p22) in `runs/layout-cdr_channel.png`.
@@ -69,9 +69,10 @@ run records "Release run of 044b517" and "Release run of 032d70b".
 ## State of main
 
 Main lays the top out differently from release 1.2, and `make` no longer rebuilds
-t35's top from it; the partition is unchanged. The changes answer the causes that
-the run record "Top against the port budgets: budget views, the loop's synthesis,
-runs t36 to t41" traces:
+t35's top from it; the partition's database is unchanged and its GDS gains the grown
+M3 pads below. The first changes answer the causes that the run record "Top against
+the port budgets: budget views, the loop's synthesis, runs t36 to t41" traces, the
+rest faults that sign-off's DRC did not show:
 
 - The top's stages from placement to the ECO time the partition pins against the
   partition's port budgets through budget views (Port budgets, section Budget
@@ -83,26 +84,52 @@ runs t36 to t41" traces:
   clocks, against +84.4 ps), and the placement's repair aims 40 ps above zero.
 - The threshold stage gives a register that still misses one clock delay cell for
   each 15.5 ps of the miss, up to three.
+- The top's `clk_core` pin is 24 nm wide. At 48 nm it broke M5.W.3 (an even
+  multiple of M5's width), in a place that sign-off's DRC windows did not cover.
+- The layout stream grows each M3 supply pad to 37 nm tall, in the GDS alone, so that
+  the wires beside it meet the kit's spacing (M3.S.2).
+- A last hold stage after the ECO pads the pins that its own extraction still reads
+  under 2 ps of hold at FF.
+- Sign-off runs a line-end deck of the project's own (`signoff/decks/short_edges.drc`)
+  over the whole layout, since the platform's deck skips most spacing rules at short
+  edges, and `make signoff` runs `make drc-full`, the platform's metal and via rules in
+  windows over the whole layout (the run record "Whole-layout DRC: the clock pin, M3
+  supply pads and the line-end rules").
 
-Run t41 is main's top, built by `make final-groyne_cdr` at eight threads in the main
-build folder from commit 27b88d5, whose flow files the later commits change only in
-the sign-off shift constraints. Its sign-off is
-`SIGNOFF OPEN groyne_cdr (not signed off): 28 passed; open: ir`: setup +5.3 ps at SS, +150.9 ps at TT and +231.0 ps at FF in func and bist (+822.1 ps
-at SS in shift), hold +15.8 ps at SS, +11.4 ps at TT and +7.5 ps at FF in every mode,
-clock slew 51.2 ps at TT, port skew 25.4 ps, DRC and LVS clean, and the levels check
-finds the partition signed off. The only open item is the IR share's `tool:` row,
-which release 1.1 had open too: 4.103% on VDD at `u_chan4` and 4.219% on VSS at
-`u_chan2` as the tool reads it. 16,737 cells synthesized, 29,947 placed (SLVT
-12.4%), 579.7 mW on the workload at TT.
+Run t42 is main's top and p23 its partition, both built by `make` at eight threads in
+one build folder that started empty on this machine. p23 is p22's database built
+again (the same setup and hold figures) with its GDS streamed with the grown pads.
+Their sign-offs:
 
-On t41 with p22, flat timing passes (setup +5.3 ps at SS on the phase detector's sum,
-hold +6.5 ps at FF inside `u_chan0`, shift +822.1 ps), and the budget check passes on
-all 32 groups in all eight copies, the samples' maximum with the least margin (503.7
-ps on `u_chan1` against 520). The targets, the chain check, the scan shift
-simulation, the four-state reset check and the BIST status check pass on t41.
-The IR spread check, which spreads each partition's current along its supply pins,
-reads 1.37% on VDD and 2.38% on VSS against 2.5%. `make handoff` and
-`signoff run --release` were not run on t41.
+- **Partition p23**: `SIGNOFF OPEN cdr_channel (not signed off): 27 passed; open: drc;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record`, with the figures
+  of p22 (setup +11.2 ps at SS, hold +6.5 ps at FF, IR 0.461% and 0.433%, 70.93 mW). The open items are the three M1 line-end rules of the project's
+  deck.
+- **Top t42**: `SIGNOFF OPEN groyne_cdr (not signed off): 26 passed; open: ir, drc, levels; not applicable: frozen, antenna, rebuilt, faults, record`. Setup +5.2 ps at SS,
+  +151.4 ps at TT and +231.4 ps at FF in func and bist (+822.8 ps at SS in shift), hold
+  +13.0 ps at SS, +10.1 ps at TT and +1.7 ps at FF in every mode (`smp_data[162]` into
+  `u_chan1`), clock slew 51.5 ps at TT, port skew 26.1 ps, LVS clean. Open are the IR
+  share's `tool:` row (4.103% on VDD and 4.219% on VSS as the tool reads it), the
+  three M1 line-end rules, and the levels check, which finds the partition open.
+  16,737 cells synthesized, 30,052 placed (SLVT 12.3%), 579.7 mW on the workload at
+  TT.
+
+On t42 with p23, flat timing passes (setup +5.2 ps at SS on the phase detector's sum,
+hold +3.0 ps at FF on `bist_cmd[9]_reg`, shift +822.8 ps), and the budget check
+passes on all 32 groups in all eight copies, the samples' maximum with the least
+margin (506.8 ps on `u_chan1` against 520). The targets and the chain check pass, and
+the IR spread check reads 1.37% on VDD and 2.38% on VSS against 2.5%. The scan shift
+simulation (also through the final top netlist with the final partition netlists
+inside), the four-state reset check and the BIST status check pass.
+
+Over the whole layout, the line-end deck finds only the three M1 rules at either level
+(the partition's 6,418, 3,822 and 1,634 markers, smallest gaps 18, 19 and 18 nm), and
+M3.S.2 no more. `make drc-full` finds, beyond the classes that the stock gcd block
+breaks, M1.S.4-5, M1.S.6, M4.S.3, M4.S.4, M4.S.5 and M5.S.5 in the partition and M1.S.6,
+M4.S.3, M4.S.4, M4.S.5, M5.S.5, M9.S.8 and V7.M8.AUX.2 in the top, which sign-off's own
+windows also hold and pass as classes that stock blocks break. M5.W.3 appears at
+neither level. `make handoff` and `signoff run --release` were not run on t42, nor a
+clean `make signoff`.
 
 Weaknesses of main's top:
 
@@ -117,6 +144,24 @@ Weaknesses of main's top:
 - Runs t39 and t40 were judged in build folders of their own, where the levels check
   found no sign-off of the partition, so their power and IR figures hold no partition
   current.
+- The M1 line-end markers stay at both levels (`signoff/pending`): gaps down to 18 nm
+  between the router's VIA12 pads at pin access and the cells' own M1, against the
+  kit's 25 nm from a tip to a side and 31 nm between tips. The platform's technology
+  LEF gives the router 18 nm at a line end. The stock gcd block, built with the
+  installed flow, breaks the same three rules.
+- `make drc-full` finds classes of the platform's rules that the stock gcd block does
+  not break at both levels (M1.S.6, M4.S.3, M4.S.4, M4.S.5 and M5.S.5, with M1.S.4-5 in
+  the partition), and in the top M9.S.8, where the VDD and VSS straps stand 0.9 um
+  apart against 1 um, and V7.M8.AUX.2 on the grid's vias. Sign-off's windows show the
+  same rules and pass them as classes that stock blocks break. gcd is the one stock
+  block installed, and it has no macros.
+- Hold at FF is +1.7 ps at the top's sign-off, on the samples into `u_chan1`, whose
+  window is narrow between the budget view's setup and hold.
+- The grown M3 supply pads are in the GDS alone. The DEF and the database keep the
+  pads as routed, so a GDS written from them elsewhere needs `flow/stream.py`'s step.
+- The last hold stage's costs for BUFx2 RVT were measured on t42 and its SLVT twin's
+  scaled from Liberty; it left 12 sample pins of `u_chan1` without a buffer, for
+  want of setup room through the budget view.
 
 ## Since release 1.1
 
@@ -179,7 +224,7 @@ release commit b57d168.
 | Static IR drop | 0.5% in the partition, 2.5% at the top, 3% together | partition 0.461% on VDD, 0.433% on VSS; top 4.10% and 4.22% as the tool reads it (open, `tool:`), 1.45% and 2.50% with the partitions' current spread along their pins | signoff, p22; signoff, t35; scripts/ir_spread.py on t35 |
 | Coverage | 90% of lines and branches | partition 100% lines, 99.5% branches; top 99.9% lines, 99.2% branches | signoff coverage, p22 and t35 |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 of 30, 20 of 20 in control; top 29 of 30, 20 of 20 in control | signoff mutants |
-| DRC and LVS | clean | partition clean; top clean | signoff, p22; signoff, t35 |
+| DRC and LVS | the kit's rules, no class of error beyond a stock block's | sign-off's windows pass at both levels and LVS is clean; over the whole layout the line-end deck finds M1.S.2, M1.S.4 and M1.S.5 at both levels (partition 6,418, 3,822 and 1,634 markers, gaps down to 18 nm, open), and `make drc-full` finds classes that the stock gcd block does not break (`signoff/pending`, row drc-full). Release 1.2's layouts were judged in windows alone | signoff, p23 and t42; scripts/drc_full.py on p23 and t42 |
 | Power | | partition 70.93 mW on the workload at TT; top 579.7 mW | signoff, p22; signoff, t35 |
 
 The partition holds more cells than planned: the FIR correction alone is about
@@ -276,10 +321,10 @@ Changes to the phase detector's stages were tried and rejected
 | `sim/` | behavioural models of the four SRAM macros, with fault injection for BIST tests |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit- and cycle-accurate Python reference model and the vector case generator |
-| `tests/` | model tests, vector cases (`tests/cases/`, generated by `model/make_cases.py`), the four-state reset check and the BIST status crossing bench (`tests/bist_status/`) |
+| `tests/` | model tests, vector cases (`tests/cases/`, generated by `model/make_cases.py`), the four-state reset check, the BIST status crossing bench (`tests/bist_status/`) and the line-end deck's drawn case (`tests/line_end_case.py`, shapes in `tests/cases/line_end/`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the SDC files by level and mode |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations and locked limits |
+| `signoff/` | sign-off configurations, the project's line-end deck (`signoff/decks/`) and locked limits |
 | `doc/` | specification, interface, port budgets, test description, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -294,13 +339,15 @@ and does not contain.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command (about 25 minutes): model tests, sign-off of lock, design, bench, mutants and coverage at both levels, the four-state check, the budget check's cases, partition synthesis, global placement and scan, top synthesis, early sign-off of both levels, the BIST status check, and the floorplan and chain checks |
+| `bash .ci/run` | the test command (about 25 minutes): model tests, sign-off of lock, design, bench, mutants and coverage at both levels, the four-state check, the line-end deck's drawn case, the budget check's cases, partition synthesis, global placement and scan, top synthesis, early sign-off of both levels, the BIST status check, and the floorplan and chain checks |
 | `make place-cdr_channel` | the partition through detailed placement |
 | `make place-groyne_cdr` | the top through detailed placement |
 | `make final-cdr_channel`, `make final-groyne_cdr` | each level to GDS, with the partition's LEF and Liberty views for the top |
 | `make signoff` | both levels to GDS, `signoff run` at both levels (the partition's beside the top's flow), then the project's own checks side by side; each step's exit status goes to build/signoff/status/, and the target fails if any step failed or did not run |
 | `make handoff` | the hand-off views of both levels from their final databases into build/handoff/LEVEL/ (set HANDOFF_DIR to move it): GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF (ASAP7 has one extraction model), the SDC of each mode and the pin order; reruns no stage of the flow and is not part of CI |
 | `make chains scan-shift flat-timing targets ir-spread budgets` | the project's own checks: chain balance and structure over both levels, a scan shift simulation through every chain of each level and of the top with the partitions' netlists inside, flat timing across both levels, the targets that `signoff` does not measure, the top's IR drop with the partitions' current spread along their supply pins, and what the top delivers at each partition's pins against that partition's budgets (after `make signoff`, which runs them all) |
+| `make drc-full` | the platform's metal and via rules in 20 um windows over the whole layout of each level, and the line-end deck over it; rules that the stock gcd block breaks are reported as stock, and any other marker fails (about 20 minutes for the partition on six threads and 45 for the top on 13, part of `make signoff`) |
+| `make line-end-case` | the line-end deck on its drawn case, which must give each expected marker and no other |
 | `make budgets-case` | the budget check on its four committed cases, two with a bit's own budget, of which the two late ones must fail |
 | `python3 -m pytest tests` | the reference model's tests |
 | `python3 scripts/xcheck.py` | the four-state reset check in Icarus |
