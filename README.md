@@ -155,6 +155,8 @@ Weaknesses of main's top:
   apart against 1 um, and V7.M8.AUX.2 on the grid's vias. Sign-off's windows show the
   same rules and pass them as classes that stock blocks break. gcd is the one stock
   block installed, and it has no macros.
+- `flow/top/last_hold.tcl` repeats the mode and slack procedures of
+  `flow/top/swap.tcl`.
 - Hold at FF is +1.7 ps at the top's sign-off, on the samples into `u_chan1`, whose
   window is narrow between the budget view's setup and hold.
 - The grown M3 supply pads are in the GDS alone. The DEF and the database keep the
