@@ -139,6 +139,8 @@ threads beside sign-off), the same rules and two more, both from the top's grid:
 M9.S.8 asks 1 um between M9 shapes with an edge of 1 um or more, and the top's VDD
 and VSS straps stand in pairs 0.9 um apart. M5.W.3 appears nowhere in either level.
 The top's counts hold the partition's markers only in the windows on its edges.
+``signoff run --only drc --seed 10``, whose windows cover the first place, passed the
+platform's rules on t42 and kept the three line-end rows open (``SIGNOFF PARTIAL``).
 Sign-off's 466 windows of the top hold V7.M8.AUX.2 22,072 times and M9.S.8 373 times
 and pass them the same way.
 
